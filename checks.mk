@@ -8,9 +8,9 @@ CHECK_JOBS ?= 2
 CHECK_SCRIPT = openroad -no_init -no_splash -threads 1 -python -exit $(CURDIR)/scripts/check_floorplan.py -- \
   --lanes $(LANES)
 
-# Set CHECK_CHAINS=required once the flow stitches the scan chains, so that an
-# unstitched design fails instead of being reported as not yet checked.
-CHECK_CHAINS ?=
+# The flow stitches the scan chains after global placement, so an unstitched
+# design fails rather than being reported as not yet checked
+CHECK_CHAINS ?= required
 CHECK_OPTIONS = $(if $(filter required,$(CHECK_CHAINS)),--require-chains)
 
 FLOORPLAN_FAULTS = floorplan_other_run die_shrunk die_narrow die_notched \

@@ -23,7 +23,10 @@ STAGES = [
      ["1_"]),
     ("floorplan", ["flow/vpc/floorplan.tcl", "flow/vpc/pdn.tcl", "flow/lib/outline.tcl", "flow/lib/scan_swap.tcl",
                    "flow/lib/units.tcl"], ["2_"]),
-    ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl"], ["3_"]),
+    ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl", "flow/lib/scan_stitch.tcl"], ["3_", "scan_chains"]),
+    ("cts", ["flow/vpc/backend.mk", "flow/vpc/cts_pre.tcl", "flow/vpc/cts_post.tcl", "flow/lib/clock_tap.tcl"], ["4_"]),
+    ("route", [], ["5_"]),
+    ("finish", ["flow/vpc/final_pre.tcl"], ["6_"]),
 ]
 
 

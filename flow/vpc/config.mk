@@ -12,7 +12,7 @@ LANES ?= 2
 
 # Synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
-export SDC_FILE = $(PROJECT_DIR)/constraints/vpc_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/vpc_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export CORNER = WC
@@ -57,4 +57,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(VPC_FLOW_DIR)/place.tcl
+export VPC_LIB_DIR
 export POST_DETAIL_PLACE_TCL = $(VPC_FLOW_DIR)/place_detail.tcl
+
+# Both corners in every stage after synthesis, so that timing repair sees hold at
+# the fast corner; the register files have one view, used at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree, routing and the final stages
+include $(VPC_FLOW_DIR)/backend.mk

@@ -68,3 +68,6 @@ foreach region [$block getRegions] {
     $name [expr {$left / double([$block getDbUnitsPerMicron])}] \
     [expr {$bottom / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Stitch the scan chains now that every flop has a place
+source $::env(VPC_LIB_DIR)/scan_stitch.tcl
