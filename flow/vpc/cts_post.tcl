@@ -1,0 +1,15 @@
+# Blackfish-VPC clock tree hook, after the tree
+
+# Hang the register files on the tree at an early tap
+source $::env(VPC_LIB_DIR)/clock_tap.tcl
+
+# Read the constraints again against the built tree, so that port budgets count
+# from the registers' mean clock arrival
+set ::clock_tree_built 1
+source $::env(VPC_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
