@@ -23,12 +23,15 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 include verify.mk
 include checks.mk
+include targets.mk
+include signoff.mk
+include scan.mk
 
 LOGS = $(BUILD_DIR)/logs/asap7/vpc/$(FLOW_VARIANT)
 RESTAMP = FLOW_VARIANT=$(FLOW_VARIANT) python3 scripts/restamp.py --results $(RESULTS) --logs $(LOGS) --reports $(REPORTS)
 
 # Each stage is redone when the content of its inputs changes, not their dates
-synth floorplan place:
+synth floorplan place cts route finish:
 	$(RESTAMP) keep
 	$(ORFS) $@
 	$(RESTAMP) record --upto $@

@@ -28,6 +28,7 @@ verification() {
   step lock signoff lock
   step bench make --no-print-directory bench
   step mutants make --no-print-directory mutants
+  step coverage make --no-print-directory coverage
 }
 
 # Take the design through global placement and hold it to its floorplan and constraints
@@ -53,12 +54,12 @@ wait $verification_pid
 wait $layout_pid
 
 # Show the figures that the steps measured
-grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log 2>/dev/null | sed 's/^/ci: /'
+grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log "$LOGS"/coverage.log 2>/dev/null | sed 's/^/ci: /'
 grep -h "^PASS\|^FAIL\|^N/A" "$LOGS"/floorplan.log 2>/dev/null | sed 's/^/ci: floorplan /'
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
-expected=8
+expected=9
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "ci: $missing steps left no verdict"

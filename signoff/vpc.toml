@@ -1,5 +1,5 @@
 # Blackfish-VPC sign-off, flat top level
-include = "signoff/vpc.limits.toml"
+include = ["signoff/vpc.limits.toml", "signoff/vpc.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -42,3 +42,19 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own clock"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "vpc_vtx_queue"
+text = ["if (push) begin"]
+reason = "push needs an accepted vertex while count is nonzero or read_valid is high, and only push can make either of them nonzero. Both are zero from reset, so every accepted vertex takes the bypass and push never rises"
+
+[[coverage.exclude]]
+module = "vpc_vtx_queue"
+text = ["if (pop) begin"]
+reason = "pop is count nonzero, and count stays zero from reset because push never rises (see the push entry)"
+
+[[coverage.exclude]]
+module = "vpc_vtx_queue"
+text = ["if (read_valid) begin"]
+reason = "read_valid is pop delayed by a cycle, and pop never rises from reset because the vertex queue is always bypassed (see the push entry)"

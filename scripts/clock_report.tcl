@@ -1,0 +1,166 @@
+# Clock tree report
+
+# Insertion delay and skew of each clock's registers, port registers against the
+# mean, and the register files' clock lead, at the one corner loaded. With
+# VPC_FAULT set, one input port register is first clocked through a chain of
+# four extra buffers, so that the port skew check is seen to fail.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VPC_ODB) $::env(VPC_ODB_SDC)
+set corner [lindex $::env(CORNERS) 0]
+set port_limit_ps 30.0
+
+# Add the bad delay chain
+set block [ord::get_db_block]
+if {[info exists ::env(VPC_FAULT)] && $::env(VPC_FAULT) ne ""} {
+  set endpoint [lindex [get_pins -of_objects [all_fanout -from [get_ports vtx_valid] -endpoints_only -flat]] 0]
+  set victim [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  set clock_pin [$victim findITerm CLK]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$victim getLocation] x y
+  for {set index 0} {$index < 4} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "fault_clock_delay_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "fault_clock_delay_$index"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $clock_pin connect $net
+  puts "clock_report: fault, [$victim getName] clocked through four extra buffers"
+}
+
+# Read the functional constraints against the built tree
+set ::clock_tree_built 1
+source constraints/vpc_func.sdc
+if {[info exists ::env(VPC_SPEF)] && $::env(VPC_SPEF) ne ""} {
+  read_spef $::env(VPC_SPEF)
+  set parasitics "extracted ([file tail $::env(VPC_SPEF)])"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+puts "clock_report: corner $corner, $parasitics, functional mode"
+
+# Midway between the earliest and latest arrival of a rising clock at a pin
+proc clock_arrival_ps {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      lappend times [sta::time_sta_ui [[$paths next] arrival]]
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeregfile* $master]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Insertion delay and skew of each clock
+set failed 0
+set means {}
+foreach clock {clk cfg_clk} {
+  set arrivals {}
+  foreach pin [register_clock_pins $clock] {
+    set arrival [clock_arrival_ps $pin]
+    if {$arrival eq ""} {
+      puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
+      incr failed
+      continue
+    }
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  set values [dict values $arrivals]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  dict set means $clock $mean
+  puts [format "clock %-8s %6d registers  insertion min %6.1f  mean %6.1f  max %6.1f ps  skew %5.1f ps" \
+    $clock [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  dict set all_arrivals $clock $arrivals
+}
+
+# Registers on port paths against their clock's mean, scan ports aside
+set ports [get_ports -filter "direction != inout"]
+set data_inputs {}
+set data_outputs {}
+foreach port $ports {
+  set name [get_full_name $port]
+  if {$name in {clk cfg_clk} || [string match scan_* $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  } else {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_pins -of_objects [get_cells -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] -filter "is_clock"] {
+  dict set port_registers [get_full_name $pin] input
+}
+foreach pin [all_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[get_property $pin is_clock]} {
+    dict set port_registers [get_full_name $pin] output
+  }
+}
+foreach clock {clk cfg_clk} {
+  set mean [dict get $means $clock]
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  dict for {pin arrival} [dict get $all_arrivals $clock] {
+    if {![dict exists $port_registers $pin]} {
+      continue
+    }
+    incr count
+    if {abs($arrival - $mean) > abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+      set worst_pin $pin
+    }
+  }
+  set verdict [expr {abs($worst) <= $port_limit_ps ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts [format "ports %-8s %6d port registers  worst %+6.1f ps from the mean (limit %.0f)  %s  %s" \
+    $clock $count $worst $port_limit_ps $verdict $worst_pin]
+}
+
+# Register-file clock pins against the core mean
+set mean [dict get $means clk]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] -filter "is_clock"] {
+  set arrival [clock_arrival_ps $pin]
+  if {$arrival eq ""} {
+    puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
+    incr failed
+    continue
+  }
+  puts [format "macro %-48s clock %6.1f ps  %5.1f ps ahead of the core mean" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+}
+
+if {$failed} {
+  puts "clock_report: FAIL ($failed)"
+  exit 1
+}
+puts "clock_report: PASS"
