@@ -12,7 +12,7 @@ set port_limit_ps 30.0
 # Add the bad delay chain
 set block [ord::get_db_block]
 if {[info exists ::env(VPC_FAULT)] && $::env(VPC_FAULT) ne ""} {
-  set endpoint [lindex [get_pins -of_objects [all_fanout -from [get_ports vtx_valid] -endpoints_only -flat]] 0]
+  set endpoint [lindex [get_fanout -from [get_ports vtx_valid] -endpoints_only -flat] 0]
   set victim [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
   set clock_pin [$victim findITerm CLK]
   set net [$clock_pin getNet]
@@ -37,8 +37,9 @@ if {[info exists ::env(VPC_SPEF)] && $::env(VPC_SPEF) ne ""} {
   read_spef $::env(VPC_SPEF)
   set parasitics "extracted ([file tail $::env(VPC_SPEF)])"
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, clock wires on M5"
 }
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
@@ -106,7 +107,7 @@ set data_inputs {}
 set data_outputs {}
 foreach port $ports {
   set name [get_full_name $port]
-  if {$name in {clk cfg_clk} || [string match scan_* $name]} {
+  if {$name in {clk cfg_clk VDD VSS} || [string match scan_* $name]} {
     continue
   }
   if {[get_property $port direction] eq "input"} {
@@ -116,14 +117,24 @@ foreach port $ports {
   }
 }
 set port_registers {}
-foreach pin [get_pins -of_objects [get_cells -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] -filter "is_clock"] {
-  dict set port_registers [get_full_name $pin] input
-}
-foreach pin [all_fanin -to $data_outputs -startpoints_only -flat] {
-  if {[get_property $pin is_clock]} {
-    dict set port_registers [get_full_name $pin] output
+foreach port $data_inputs {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [$pin instance] -filter "is_clock"] {
+      dict set port_registers [get_full_name $clock_pin] input
+    }
   }
 }
+foreach port $data_outputs {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_property $pin is_clock]} {
+      dict set port_registers [get_full_name $pin] output
+    }
+  }
+}
+puts "clock_report: [dict size $port_registers] registers on port paths"
 foreach clock {clk cfg_clk} {
   set mean [dict get $means $clock]
   set worst 0.0
