@@ -8,7 +8,7 @@ SCAN_TIMEOUT ?= 3600
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --timeout $(SCAN_TIMEOUT)
 SCAN_FAULTS = cut swap
 
-# A database to take a netlist from, for example a copy of 3_place.odb
+# Database that scan-netlist reads
 DATABASE ?= $(RESULTS)/3_place.odb
 SCAN_NETLIST_DIR = $(SCAN_DIR)/netlist
 
@@ -29,12 +29,12 @@ scan-shift-fault:
 	    cat $(SCAN_DIR)/fault_$$fault/verdict.txt 2>/dev/null || echo "scan fault $$fault: MISSED, no verdict"; \
 	  done; \
 	  if [ $$status = 0 ]; then echo "SCAN FAULTS PASS: every bad copy ($(SCAN_FAULTS)) failed on its broken chains"; \
-	  else echo "SCAN FAULTS FAIL: a bad copy was not caught"; exit 1; fi
+	  else echo "SCAN FAULTS FAIL: a bad copy was not caught or did not run"; exit 1; fi
 
 scan-fault-%:
 	$(SCAN_SHIFT) --build $(SCAN_DIR)/fault_$* --fault $*
 
-# Netlist of a database, from a copy since the flow may rewrite it
+# Write the netlist of a copy of DATABASE, since the flow may rewrite the original
 scan-netlist:
 	test -f $(DATABASE)
 	mkdir -p $(SCAN_NETLIST_DIR)
