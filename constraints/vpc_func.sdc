@@ -7,3 +7,4 @@ create_clock -name cfg_clk -period 3333 [get_ports cfg_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/vpc_ports.sdc
+source constraints/vpc_scan_ports.sdc

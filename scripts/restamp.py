@@ -19,8 +19,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Project inputs of each stage, on top of the stages before it
 STAGES = [
-    ("synth", ["design.json", "rtl", "constraints", "flow/vpc/config.mk", "flow/lib/synth_keep.tcl", "Makefile"],
-     ["1_"]),
+    ("synth", ["design.json", "rtl", "constraints/vpc_flow.sdc", "constraints/vpc_ports.sdc",
+               "constraints/vpc_scan_ports.sdc", "constraints/vpc_common.sdc", "flow/vpc/config.mk",
+               "flow/lib/synth_keep.tcl", "Makefile"], ["1_"]),
     ("floorplan", ["flow/vpc/floorplan.tcl", "flow/vpc/pdn.tcl", "flow/lib/outline.tcl", "flow/lib/scan_swap.tcl",
                    "flow/lib/units.tcl"], ["2_"]),
     ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl", "flow/lib/scan_stitch.tcl"], ["3_", "scan_chains"]),

@@ -29,6 +29,29 @@ sdc = ["constraints/vpc_func.sdc"]
 name = "shift"
 sdc = ["constraints/vpc_shift.sdc"]
 
+# Scan ports in the functional mode: chain 7 on the configuration clock, chains 0
+# to 6 on the core clock. The chip's scan network drives them at the functional
+# period, so they carry budgets like the data ports of their clock.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 # Scan ports are wired by the flow after placement; scan_en is held off in functional comparison
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,106 @@
+Blackfish-VPC implementation
+============================
+
+The block is implemented flat in ASAP7 with OpenROAD-flow-scripts, driven by
+the project's Makefile. Each stage saves its database under build/flow, and
+a stage is redone only when the content of its inputs changes
+(scripts/restamp.py), so you can rerun ``make finish`` after an edit and only
+the stages behind the edit run again. Run-time copies of kit files stay
+under build/.
+
+Stages
+------
+
+==============  =============================================================
+Target          What it builds
+==============  =============================================================
+``synth``       Synthesis at the slow corner into LVT and SLVT cells, with the
+                main units kept as modules
+``floorplan``   The 2:1 outline, the sixteen register files, pins, taps and
+                the power grid up to M9; scan flops swapped in by odb
+``place``       Global placement, the small-primitive regions, scan chain
+                stitching by location, timing repair and legalization
+``cts``         The clock trees, the register-file clock taps, the constraints
+                read again against the built tree, then setup and hold repair
+``route``       Global routing with repair, detailed routing and fill
+``finish``      The final netlist, SPEF, timing reports and the GDS
+==============  =============================================================
+
+``make signoff`` runs all of these from a clean checkout, then the flow's own
+routed timing, the sign-off command and the project's own checks. It takes
+several hours on eight threads and is not part of CI.
+
+Constraints
+-----------
+
+=============================  ============================================
+File                           Use
+=============================  ============================================
+constraints/vpc_common.sdc     Uncertainty, port drivers and loads, derates,
+                               bounds on the clock-domain crossings
+constraints/vpc_ports.sdc      Functional port budgets by interface
+constraints/vpc_scan_ports.sdc Scan port budgets at the functional period
+constraints/vpc_func.sdc       Sign-off's ``func`` mode, ``scan_en`` = 0
+constraints/vpc_shift.sdc      Sign-off's ``shift`` mode, ``scan_en`` = 1,
+                               both clocks at 10 ns
+constraints/vpc_flow.sdc       The flow's mode, functional clocks with
+                               ``scan_en`` left free
+=============================  ============================================
+
+The flow times one mode in which ``scan_en`` is free, so that every chain
+link is repaired for hold along with the functional paths. Sign-off reads the
+two modes apart. Port budgets count from the mean clock arrival at the
+registers once the tree is built, so the flow reads the constraints again
+after clock tree synthesis, before timing repair.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx1``), and the clock gates take ``scan_en``
+on their test enable, so every register shifts in ``shift`` mode. The chains
+are stitched after global placement (flow/lib/scan_stitch.tcl). Chains 0 to 6
+hold the ``clk`` flops in seven bands of equal count across the height of the
+core, each running east and back west so that it starts and ends on the west
+edge. Chain 7 holds the ``cfg_clk`` flops. A synchronizer's first stage is
+always followed by its second stage, so no chain ends on a first stage. The
+scan flop has only an inverted output, so each link inverts. The chain order
+goes to scan_chains.txt in the reports folder, and ``make scan-shift``
+simulates the netlist with it.
+
+Clock trees
+-----------
+
+The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` with clock wires
+estimated on M5 and routed on M4 and above. The register files are taken off
+the core clock while the tree is built, because the tree builder would
+otherwise give them a tree of their own that is early by a large and uneven
+amount. Each register file is then hung on the core tree by two ``BUFx12``,
+one beside the tree buffer that it taps and one beside its clock pins, with
+the tap chosen to land about 40 ps ahead of the registers' mean arrival at
+the slow corner (flow/lib/clock_tap.tcl). That lead gives the register
+files' write inputs the hold that they need without a long chain of hold
+buffers.
+
+``make clock-report`` reports insertion delay and skew of both clocks, the
+port registers against their clock's mean (30 ps at most) and each register
+file's lead, one corner at a time from the routed database and its SPEF.
+
+Checks
+------
+
+==========================  ===================================================
+Target                      Checks
+==========================  ===================================================
+``check-floorplan``         Utilization, outline, macros, pins, layers, grid,
+                            scan flops and chains of the placed design
+``check-targets``           SLVT share of cells, bench latency and rate, and a
+                            four-state reset simulation in Icarus
+``scan-shift``              Patterns through every chain of the netlist
+``clock-report``            Insertion, skew, port registers, register-file lead
+``flat-sta``                Flat timing in OpenSTA against the command's slack
+``signoff-run``             ``signoff run signoff/vpc.toml``, both modes
+==========================  ===================================================
+
+Each of the project's own checks has a companion target (``-bad``,
+``-fault`` or ``-faults``) that runs it on a broken input and passes only
+when the check fails there.
