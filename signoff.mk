@@ -6,7 +6,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 OWN_DIR = $(CURDIR)/build/own
 
 .PHONY: signoff signoff-run own-checks power-sources power-sources-check final-timing \
-  clock-report clock-report-fault flat-sta flat-sta-fault
+  clock-report clock-report-fault flat-sta flat-sta-fault image-routed
 
 # Build the level from its sources to GDS, then judge it. Every step runs, and the
 # target fails at the end if any of them failed.
@@ -88,3 +88,8 @@ flat-sta-fault:
 	  if [ $$status = 0 ] || ! grep -q "unannotated drivers" $(FLAT_DIR)/fault.log; then \
 	    echo "flat sta: MISSED, parasitics without nets passed"; exit 1; fi; \
 	  echo "flat sta: caught the parasitics without nets"
+
+# Routed layout picture from the GDS, M8 and M9 hidden
+image-routed:
+	klayout -zz -r scripts/gds_image.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/vpc_routed.png -rd width=1200

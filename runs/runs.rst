@@ -120,3 +120,53 @@ were made between commits; their RTL is described in the record.
      - n/a
      - 18,567 placed
      - r06_placed_trial.rst
+   * - C1 to C3
+     - working tree
+     - clock tree on P5's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r07_clock_taps.rst
+   * - B2
+     - e667dd7
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r08_first_full_pass.rst
+   * - F1, placed
+     - e667dd7
+     - detailed placement, chains stitched
+     - 0 (+63.3)
+     - 0
+     - -8.7 (ideal)
+     - n/a
+     - n/a
+     - 18,076 placed
+     - r08_first_full_pass.rst
+   * - F1, tree
+     - e667dd7
+     - clock trees and repair
+     - 0 (+12.5)
+     - 0
+     - +18.4, FF +4.4
+     - n/a
+     - n/a
+     - n/a
+     - r08_first_full_pass.rst
+   * - F1, global route
+     - e667dd7
+     - global routing and repair
+     - 0 (+3.5)
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - r08_first_full_pass.rst

@@ -20,24 +20,29 @@ scripts/layout_image.py (`make image`).
 
 ## Status
 
-The design is **not signed off**. The trial netlist is placed on its
-designed floorplan; clock tree, routing, GDS and the full sign-off run come
-next, and the RTL is not frozen. `LANES` is 2. Figures are from run P5 of
-runs/runs.rst (commit 9abfe28) unless the row says otherwise.
+The design is **not signed off**. The trial netlist has been taken through
+placement with stitched scan chains, the clock trees and routing in run F1
+of runs/runs.rst; the GDS and the full sign-off run of the routed design are
+the next step, and the RTL is not frozen. `LANES` is 2. Each figure names its
+run and commit.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed, SS, 5% OCV (10% on SRAMs), 27 ps, ideal clocks | WNS no worse than -45 ps at this stage | WNS 0 ps (worst slack +52.6 ps), TNS 0 ps | P5, 9abfe28 |
-| Hold at SS, placed | >= 0 | +12.2 ps | P5, 9abfe28 |
-| Throughput, regular mesh | 2.0 primitives a cycle | 2.00 | bench `workload`, 9abfe28 |
-| Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | bench `workload`, `clip_strip`, 9abfe28 |
-| Cells | about 53,000 (estimate), ceiling 106,000 | 101,119 at synthesis, 111,668 placed | S2 (9221dce), P5 |
-| SLVT share of cells | <= 25% | 11.8% placed | P5, 9abfe28 |
-| Outline | 2:1 rectangle, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um, 45.7% at floorplan | P5, 9abfe28 |
-| Static IR, each rail (estimate: default activity, SRAMs at 4 mW) | <= 3% | VDD 1.76%, VSS 2.43% | P5, 9abfe28 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | M2 (fa1d99a), CI |
-| Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 21 targets) | P5, 9abfe28 |
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not run yet; `--early` passes lock, placement, sdc, constrained and exceptions | P5, 9abfe28 |
+| Core clock, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | placed (ideal clocks) WNS 0, worst slack +63.3 ps; after the tree (M5 clock estimate) WNS 0, worst +12.5 ps | F1, e667dd7 |
+| Hold, SS and FF | >= 0 | after the tree +18.4 ps (SS), +4.4 ps (FF) | F1, e667dd7 |
+| Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench `workload`, run B2 |
+| Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | bench, run B2 |
+| Cells | about 53,000 (estimate), ceiling 106,000 | 99,834 placed | F1, e667dd7 |
+| SLVT share of cells | <= 25% | 13.2% placed | F1, e667dd7 |
+| Outline | 2:1 rectangle, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um, 45.7% at floorplan | F1, e667dd7 |
+| Port registers against the clock mean | within 30 ps | +28.6 ps after the tree (placement estimate) | F1, e667dd7 |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation passes | F1, e667dd7 |
+| Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
+| Static IR, each rail | <= 3% | not measured on the routed design | |
+| Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2 |
+| Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1, e667dd7 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not run on the routed design yet; `--early` passes lock, placement, sdc, constrained and exceptions | F1, e667dd7 |
 
 Open items:
 
@@ -45,18 +50,21 @@ Open items:
   cells (five 24-bit multiplies, the reciprocal's products and two viewport
   products); runs/r01_trial_synthesis.rst. One lane would be nearer the
   estimate but cannot give two primitives a cycle.
-- Scan flops are in, with their scan inputs tied off (one tie cell each,
-  12,207) until the chains are stitched after placement; the chain check
-  reports them as not yet applicable, which is not a pass.
-- Clock tree, routing, both modes at both corners, hold at FF, power from the
-  workload's activity, coverage and the full sign-off run are not done. The
-  flow times the `func` mode only, so shift-mode paths get no hold repair yet.
 - Two mutants survive: a carry-save bit of the snap that no legal operand was
   seen to reach, and the vertex-queue read address. The vertex queue never
   holds a vertex under the present contract (the transform never stalls), so
-  its two register files carry no traffic; runs/r05_mutants.rst.
+  its two register files carry no traffic, and three of its branches are
+  excluded from coverage for that reason; runs/r05_mutants.rst.
 - A read of a core register makes the core take the register set again, so
   `vtx_ready` falls for about 16 cycles, as for a write.
+- 458 of the 1,202 cells of lane 0's small-primitive test lie outside its
+  region after legalization.
+- The scan stitcher names the net that it adds for a flop with an open
+  output the same for every such flop in a chain, so a second one in a chain
+  would stop the stitch. No flop has an open output today.
+- The scan shift simulation has no cell delays, so it proves the chains'
+  connection and clocking in shift mode, not their timing, which is left to
+  static timing in the `shift` mode.
 - CI takes about 33 minutes, most of it synthesis and placement.
 
 ## Using the repository
