@@ -49,7 +49,8 @@ power-sources-check:
 
 # The flow's own timing of the routed level, both modes at both corners
 final-timing:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=report_final
+	VPC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=report_final_func
+	VPC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=report_final_shift
 
 # Insertion delay, port register skew and register-file clock lead, one corner a session
 CLOCK_REPORT = VPC_ODB=6_final.odb VPC_ODB_SDC=6_final.sdc VPC_SPEF=$(RESULTS)/6_final.spef \
@@ -89,7 +90,7 @@ flat-sta-fault:
 	    echo "flat sta: MISSED, parasitics without nets passed"; exit 1; fi; \
 	  echo "flat sta: caught the parasitics without nets"
 
-# Routed layout picture from the GDS, M8 and M9 hidden
+# Routed layout picture from the GDS, signal layers M2 to M7 only
 image-routed:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/vpc_routed.png -rd width=1200

@@ -8,11 +8,14 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Hide the chip-level straps on M8 and M9, which would cover the routing
-hidden = {71, 80, 81, 90}
+# Show only the signal routing layers, M2 to M7, and not the straps above them
+colours = {20: 0x1f5fbf, 30: 0xc0392b, 40: 0x27ae60, 50: 0xe67e22, 60: 0x8e44ad, 70: 0x6d4c41}
 for layer in view.each_layer():
-    if layer.source_layer in hidden:
-        layer.visible = False
+    layer.visible = layer.source_layer in colours and layer.source_datatype == 0
+    if layer.visible:
+        layer.fill_color = colours[layer.source_layer]
+        layer.frame_color = colours[layer.source_layer]
+        layer.dither_pattern = 5
 
 # Draw the whole die
 view.set_config("background-color", "#ffffff")

@@ -1,14 +1,19 @@
 # Routed timing by mode and corner
 
+# One mode a session, so that no exception of one mode stays in the other
+
+# Read the database without the flow's constraints
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the extracted parasitics for each corner, then each mode's constraints
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
-foreach mode {func shift} {
+foreach mode $::env(VPC_MODE) {
   source constraints/vpc_$mode.sdc
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
