@@ -81,3 +81,31 @@ reason = "pop is count nonzero, and count stays zero from reset because push nev
 module = "vpc_vtx_queue"
 text = ["if (read_valid) begin"]
 reason = "read_valid is pop delayed by a cycle, and pop never rises from reset because the vertex queue is always bypassed (see the push entry)"
+
+# Register port crossings into and out of the core, all in u_cfg_cdc
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack", "u_cfg_cdc.copy_valid", "u_cfg_cdc.req"]
+reason = "four-phase handshake of the register set: req into the core, ack and the copy's valid flag back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_cdc.in_reset"]
+reason = "the core's reset level, registered in clk and synchronized into cfg_clk so that a core reset republishes the register set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.holding_set"]
+reason = "held register set, loaded in cfg_clk before req rises and copied in clk only on take, which follows the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.core_status_hold"]
+to = ["u_regs.reg_rdata"]
+reason = "core status held in clk on take and read in cfg_clk only on the edge that ends publish_done, which follows the synchronized ack"
+
+# Registers are 32-bit words, so the byte address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, and reg_addr[1:0] select a byte within one"
