@@ -84,3 +84,65 @@ excluded, each with its reason in signoff/vpc.toml. The mutants gave 29 of
 
     survivor 5 (all): rtl/vpc_snap.sv:102: bit 1 of '(first & second) | (first & third)' stuck at 1
     survivor 103 (control): rtl/vpc_vtx_queue.sv:83: u_vtx_queue.read_addr[0] inverted
+
+Detailed routing and the GDS
+----------------------------
+
+Detailed routing ended clean after 13,165 s on eight threads, with a peak of
+41.7 GB:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 33720.     (after the first pass)
+    [INFO DRT-0199]   Number of violations = 6557.
+    [INFO DRT-0199]   Number of violations = 5022.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+It left 652,605 um of signal wire. Fill, the final netlist, the SPEF and the
+GDS followed. The flow's own timing of the routed design, read from the SPEF
+one mode a session (``make final-timing``):
+
+=====================  ===========  ===========
+Figure                 SS           FF
+=====================  ===========  ===========
+Setup WNS, func        -33.7 ps     +279.4 ps
+Setup TNS, func        -43.3 ps     0
+Hold WNS, func         +7.9 ps      -2.6 ps
+Hold TNS, func         0            -4.8 ps
+=====================  ===========  ===========
+
+The setup misses are two issue-stage lookahead registers,
+``u_assembly/look[42]`` (-33.7 ps) and ``look[45]`` (-9.0 ps); global route
+had read this group 3.5 ps positive after its repair. The hold misses are a
+chain link into ``u_clip_queue/memory_write_addr[0]`` (-2.6 ps) and a read
+address of ``u_vbuf/g_lane[1].g_copy[2].u_depth.u_ram`` (-1.2 ps). 110 pins
+exceed the 320 ps slew limit, by up to 53 ps: 65 in ``u_out_pack``, 31 in
+``u_cfg_cdc`` and 14 in ``u_xform``.
+
+From the SPEF (``make clock-report``), ``clk`` arrives at its registers
+between 300.9 and 400.2 ps at SS (skew 99.2 ps) and between 182.1 and
+241.4 ps at FF; the port registers lie within 26.4 ps (SS) and 21.3 ps (FF)
+of the mean, inside the 30 ps limit. The register files are between 5.9 ps
+late and 58.4 ps early at SS. The scan shift simulation of the final
+netlist passed, and the routed database has 12.0% SLVT cells.
+
+Sign-off run
+------------
+
+``make signoff-run`` started on the GDS. By the time this record was
+written it had passed lock, design, size, bench, placement, coverage, grid,
+equiv and lvs, and failed two items that were configuration, not design:
+
+::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1]
+    FAIL  crossings    2 of 3 items passed
+            fail unlisted/func: 377 crossings with no [[crossing]] entry: u_cfg_cdc.ack (clk) to ...
+
+The register port's handshake and held registers were listed with their
+schemes, and the byte address bits allowed as unread; ``--only
+structure,crossings`` then passed. The other groups had not reported.
+Not run yet: flat timing in sta, which needs the run's netlist and
+parasitics.

@@ -170,3 +170,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r08_first_full_pass.rst
+   * - F1, routed
+     - e647773
+     - detailed routing, GDS, sign-off started
+     - -33.7
+     - -43.3
+     - +7.9, FF -2.6
+     - 0
+     - 0 (router)
+     - n/a
+     - r08_first_full_pass.rst

@@ -20,29 +20,39 @@ scripts/layout_image.py (`make image`).
 
 ## Status
 
-The design is **not signed off**. The trial netlist has been taken through
-placement with stitched scan chains, the clock trees and routing in run F1
-of runs/runs.rst; the GDS and the full sign-off run of the routed design are
-the next step, and the RTL is not frozen. `LANES` is 2. Each figure names its
-run and commit.
+The design is **not signed off**. Run F1 of runs/runs.rst took the trial
+netlist through placement with stitched scan chains, the clock trees,
+routing (no violations from the router) and the GDS. Its full sign-off run was
+started but has not finished, so the sign-off figures below are from the
+groups that had reported. The RTL is not frozen. `LANES` is 2. Each figure
+names its run and commit.
+
+![Routed layout, signal layers M2 to M7](runs/vpc_routed.png)
+
+The picture shows run F1's GDS, signal layers only (M2 blue, M3 red, M4
+green, M5 orange, M6 purple, M7 brown); the sixteen register files are the
+open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | placed (ideal clocks) WNS 0, worst slack +63.3 ps; after the tree (M5 clock estimate) WNS 0, worst +12.5 ps | F1, e667dd7 |
-| Hold, SS and FF | >= 0 | after the tree +18.4 ps (SS), +4.4 ps (FF) | F1, e667dd7 |
-| Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench `workload`, run B2 |
-| Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | bench, run B2 |
-| Cells | about 53,000 (estimate), ceiling 106,000 | 99,834 placed | F1, e667dd7 |
-| SLVT share of cells | <= 25% | 13.2% placed | F1, e667dd7 |
-| Outline | 2:1 rectangle, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um, 45.7% at floorplan | F1, e667dd7 |
-| Port registers against the clock mean | within 30 ps | +28.6 ps after the tree (placement estimate) | F1, e667dd7 |
-| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation passes | F1, e667dd7 |
+| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | routed, flow's own timing: WNS -33.7 ps, TNS -43.3 ps (2 endpoints, `u_assembly/look[42]` and `look[45]`) | F1, e647773 |
+| Hold, SS and FF | >= 0 | routed, flow's own timing: SS +7.9 ps, FF -2.6 ps (TNS -4.8 ps, 2 endpoints) | F1, e647773 |
+| Slew and capacitance | Liberty and SDC limits | flow's own report: 110 pins over the 320 ps slew limit (65 in `u_out_pack`, up to 373 ps), no capacitance violation | F1, e647773 |
+| Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | B2, e667dd7 |
+| Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | B2, e667dd7 |
+| Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | 99,834 placed, 111,684 logic cells routed | F1 |
+| SLVT share of cells | <= 25% | 12.0% routed (`make check-vt`) | F1 |
+| Outline | 2:1 rectangle, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um, 45.7% at floorplan | F1 |
+| Port registers against the clock mean | within 30 ps at every corner | `clk` +26.4 ps (SS), +21.3 ps (FF); `cfg_clk` +8.1 ps (SS), extracted | F1, `make clock-report` |
+| Clock insertion and skew, `clk` | | SS 300.9 to 400.2 ps (skew 99.2 ps), FF 182.1 to 241.4 ps (59.2 ps), extracted | F1, `make clock-report` |
+| Register files ahead of the `clk` mean | about 40 ps at SS | -5.9 to +58.4 ps (SS), -2.9 to +32.2 ps (FF) | F1, `make clock-report` |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation of the final netlist passes (3,265 bits) | F1, `make scan-shift` |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
-| Static IR, each rail | <= 3% | not measured on the routed design | |
-| Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2 |
-| Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1, e667dd7 |
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not run on the routed design yet; `--early` passes lock, placement, sdc, constrained and exceptions | F1, e667dd7 |
+| Static IR, each rail | <= 3% | not yet reported by the sign-off run | F1 |
+| Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2, e667dd7 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2, e667dd7 |
+| Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not finished; passed so far: lock, design, size, bench, placement, coverage, grid, equiv, lvs, and structure and crossings once their entries were added (b9c638f) | F1 |
 
 Open items:
 
@@ -65,6 +75,15 @@ Open items:
 - The scan shift simulation has no cell delays, so it proves the chains'
   connection and clocking in shift mode, not their timing, which is left to
   static timing in the `shift` mode.
+- The routed design misses setup on two issue-stage endpoints by up to
+  33.7 ps and hold on two at FF by up to 2.6 ps, and 110 pins exceed the slew
+  limit by up to 53 ps, by the flow's own timing. These are for an ECO on the
+  routed database; the sign-off run's own figures are not in yet.
+- The full sign-off run of F1 had not finished when this state was recorded
+  (gatesim, slack, clocks, electrical, power, ir and drc among the groups
+  outstanding), and flat timing in sta waits for its netlist and parasitics.
+- Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
+  so a rebuild to GDS (`make signoff`) needs about five hours.
 - CI takes about 33 minutes, most of it synthesis and placement.
 
 ## Using the repository
@@ -75,12 +94,17 @@ Open items:
 | `make bench` | The ten bench runs, through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid and placement (`LANES=2` by default) |
 | `make timing`, `make ir`, `make image` | Placed timing at SS, static IR with modelled bumps, the layout picture |
+| `make cts`, `make route`, `make finish` | Clock trees, routing and the GDS, each after the stage before |
+| `make signoff` | Rebuilds the level to GDS, then the flow's routed timing, the sign-off command and every own check (hours; not in CI) |
+| `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
+| `make image-routed` | The routed layout picture from the GDS |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-read_slang, OpenROAD, Verilator, KLayout for the picture, and Python 3 with
+read_slang, OpenROAD, Verilator, Icarus Verilog for the reset and scan
+simulations, KLayout for the pictures, and Python 3 with
 numpy and pytest. `.ci/run` installs pytest. Results go under build/, which
 can be a link to a cache folder; each flow stage is redone when the content
 of its inputs changes (scripts/restamp.py).
@@ -95,5 +119,5 @@ of its inputs changes (scripts/restamp.py).
 | flow/ | Tcl flow library (flow/lib) and the block's flow files (flow/vpc) |
 | scripts/ | Own measurements and checks, CI steps |
 | signoff/ | Sign-off configuration and locked limits |
-| doc/ | Specification, interface, design review |
+| doc/ | Specification, interface, integration, implementation, design review |
 | runs/ | Runs table, run records, layout picture |
