@@ -28,3 +28,10 @@ set_input_delay {*}$config -min 0 $config_in
 set config_out [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 set_output_delay {*}$config -max 4000 $config_out
 set_output_delay {*}$config -min 0 $config_out
+
+# The resets are asynchronous and enter two-stage synchronizers in this mode
+# too, so each keeps a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]

@@ -143,6 +143,32 @@ equiv and lvs, and failed two items that were configuration, not design:
 
 The register port's handshake and held registers were listed with their
 schemes, and the byte address bits allowed as unread; ``--only
-structure,crossings`` then passed. The other groups had not reported.
+structure,crossings`` then passed. Later the run passed parasitics, corners,
+power and gatesim (the bench on the final netlist), and failed slack and
+electrical:
+
+::
+
+    fail setup/func/SS: -0.033722 ns (at least 0), u_idx_queue/out_data[24]$_DFF_P_/QN to u_assembly/look[42]$_DFFE_PP_/D; 4 of 25628 endpoints miss, by 0.04331 ns in all
+    fail hold/func/FF: -0.002557 ns (at least 0), u_out_pack/pack_prim[636]$_DFF_P_/QN to u_clip_queue/memory_write_addr[0]$_SDFF_PP0_/SI; 4 of 25622 endpoints miss, by 0.004768 ns in all
+    fail hold/shift/SS: -0.067964 ns (at least 0), rst_n to u_rst_sync.stage1$_DFF_P_/D; 2 of 25624 endpoints miss, by 0.08924 ns in all
+    fail slew/func/FF: 110 pins over; worst u_out_pack/_4744_/A2 0.373 ns (at most 0.32)
+
+The functional misses agree with the flow's own figures to the picosecond,
+and stand in signoff/pending for an ECO. The shift-mode hold miss came from
+the shift constraints, which timed the resets as synchronous inputs; they now
+get the functional mode's bound and no hold check; ``--only slack`` then
+left only the functional chain-link miss, in both modes. The full run went on
+to pass macros, ir (VDD 1.48%, VSS 2.22%, an estimate since the register
+files are a typical-only model at 4 mW), sdc, constrained and exceptions,
+and to fail two more checks:
+
+::
+
+    fail slew/func/TT: 74.583 ps (at most 60), g_lane[0].u_lane/info_data[35]$_DFF_P_/CLK; 67 of 12207 pins over
+    fail registers: 11 of 13342 registers' next states differ from the RTL: u_release.newest[1][0], ...
+
+drc, routing, mutants and the run's verdict had not reported when this
+record was written, and flat timing in sta was not run.
 Not run yet: flat timing in sta, which needs the run's netlist and
 parasitics.

@@ -35,9 +35,9 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | routed, flow's own timing: WNS -33.7 ps, TNS -43.3 ps (2 endpoints, `u_assembly/look[42]` and `look[45]`) | F1, e647773 |
-| Hold, SS and FF | >= 0 | routed, flow's own timing: SS +7.9 ps, FF -2.6 ps (TNS -4.8 ps, 2 endpoints) | F1, e647773 |
-| Slew and capacitance | Liberty and SDC limits | flow's own report: 110 pins over the 320 ps slew limit (65 in `u_out_pack`, up to 373 ps), no capacitance violation | F1, e647773 |
+| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | sign-off: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints (worst `u_idx_queue/out_data[24]` to `u_assembly/look[42]`); the flow's own routed timing agrees | F1, e647773 |
+| Hold, SS and FF | >= 0 | sign-off: `func` FF -2.6 ps, TNS -4.8 ps, 4 endpoints; `shift` -68.0 ps at SS on `rst_n` into its synchronizer, from a missing reset exception in the shift mode (added in the working state, see below) | F1, e647773 |
+| Slew and capacitance | Liberty and SDC limits | sign-off: 110 pins over the 320 ps slew limit at FF and 89 at SS, worst 373 ps (`u_out_pack`) | F1, e647773 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | B2, e667dd7 |
 | Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | B2, e667dd7 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | 99,834 placed, 111,684 logic cells routed | F1 |
@@ -48,11 +48,11 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 | Register files ahead of the `clk` mean | about 40 ps at SS | -5.9 to +58.4 ps (SS), -2.9 to +32.2 ps (FF) | F1, `make clock-report` |
 | Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation of the final netlist passes (3,265 bits) | F1, `make scan-shift` |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
-| Static IR, each rail | <= 3% | not yet reported by the sign-off run | F1 |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | sign-off, workload activity, bump feed points: VDD 1.48%, VSS 2.22% | F1, e647773 |
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2, e667dd7 |
 | Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1 |
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not finished; passed so far: lock, design, size, bench, placement, coverage, grid, equiv, lvs, and structure and crossings once their entries were added (b9c638f) | F1 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not finished; passed so far: lock, design, size, bench, placement, coverage, grid, equiv, lvs, parasitics, corners, power, gatesim, ir, macros, sdc, constrained and exceptions, and structure and crossings once their entries were added (b9c638f); failed slack, electrical, clocks (clock-pin slew) and rtl (11 registers) (signoff/pending) | F1 |
 
 Open items:
 
@@ -77,11 +77,13 @@ Open items:
   static timing in the `shift` mode.
 - The routed design misses setup on two issue-stage endpoints by up to
   33.7 ps and hold on two at FF by up to 2.6 ps, and 110 pins exceed the slew
-  limit by up to 53 ps, by the flow's own timing. These are for an ECO on the
-  routed database; the sign-off run's own figures are not in yet.
+  limit by up to 53 ps, as the sign-off run reads them (signoff/pending).
+  These are for an ECO on the routed database.
 - The full sign-off run of F1 had not finished when this state was recorded
-  (gatesim, slack, clocks, electrical, power, ir and drc among the groups
-  outstanding), and flat timing in sta waits for its netlist and parasitics.
+  (drc, routing and mutants among the groups outstanding), and flat timing in
+  sta waits for its report. The `rtl` check finds 11 registers of
+  `u_release` whose next state differs from the RTL while equivalence passes;
+  this is not yet diagnosed.
 - Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
   so a rebuild to GDS (`make signoff`) needs about five hours.
 - CI takes about 33 minutes, most of it synthesis and placement.
