@@ -168,7 +168,14 @@ and to fail two more checks:
     fail slew/func/TT: 74.583 ps (at most 60), g_lane[0].u_lane/info_data[35]$_DFF_P_/CLK; 67 of 12207 pins over
     fail registers: 11 of 13342 registers' next states differ from the RTL: u_release.newest[1][0], ...
 
-drc, routing, mutants and the run's verdict had not reported when this
-record was written, and flat timing in sta was not run.
+drc, routing and mutants passed, and the run ended:
+
+::
+
+    figures: ... die_area_um2=41888 core_area_um2=39424 cell_area_um2=14766 wire_length_um=6.5261e+05 power_mw=205.48 ...
+    SIGNOFF FAIL vpc (not signed off): 22 passed; failed: rtl, structure, crossings, slack, clocks, electrical, record
+
+record failed because the run was not made with ``--record``. Flat timing in
+sta was not run.
 Not run yet: flat timing in sta, which needs the run's netlist and
 parasitics.

@@ -52,7 +52,7 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2, e667dd7 |
 | Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1 |
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | not finished; passed so far: lock, design, size, bench, placement, coverage, grid, equiv, lvs, parasitics, corners, power, gatesim, ir, macros, sdc, constrained and exceptions, and structure and crossings once their entries were added (b9c638f); failed slack, electrical, clocks (clock-pin slew) and rtl (11 registers) (signoff/pending) | F1 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | SIGNOFF FAIL, 22 passed (drc, lvs, routing, gatesim, equiv, power, ir among them); failed slack, electrical, clocks (clock-pin slew), rtl (11 registers) and record (no --record row), all in signoff/pending, and structure and crossings, which pass since b9c638f; power 205.48 mW (workload) | F1, e647773 |
 
 Open items:
 
@@ -79,9 +79,8 @@ Open items:
   33.7 ps and hold on two at FF by up to 2.6 ps, and 110 pins exceed the slew
   limit by up to 53 ps, as the sign-off run reads them (signoff/pending).
   These are for an ECO on the routed database.
-- The full sign-off run of F1 had not finished when this state was recorded
-  (drc, routing and mutants among the groups outstanding), and flat timing in
-  sta waits for its report. The `rtl` check finds 11 registers of
+- Flat timing in sta (`make flat-sta`) and the clock report's fault run have
+  not been run on F1 yet. The `rtl` check finds 11 registers of
   `u_release` whose next state differs from the RTL while equivalence passes;
   this is not yet diagnosed.
 - Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
