@@ -19,7 +19,10 @@ module vpc_release #(
   logic [127:0]      named;
   logic [7:0]        named_request [128];
   logic [127:0]      held;
-  logic [7:0]        newest [128];
+  // Packed, so that synthesis keeps one flip-flop per slot and bit under the RTL's
+  // names: as an unpacked array it was widened into a two-row memory whose flip-flop
+  // names (newest[1][0] for row 1, bit 0) fell on other bits of the RTL.
+  logic [127:0][7:0] newest;
   logic [7:0]        issued_requests;
   logic [7:0]        done_requests;
   logic [1:0]        clip_issued;

@@ -26,7 +26,7 @@ STAGES = [
                    "flow/lib/units.tcl"], ["2_"]),
     ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl", "flow/lib/scan_stitch.tcl"], ["3_", "scan_chains"]),
     ("cts", ["flow/vpc/backend.mk", "flow/vpc/cts_pre.tcl", "flow/vpc/cts_post.tcl", "flow/lib/clock_tap.tcl"], ["4_"]),
-    ("route", [], ["5_"]),
+    ("route", ["flow/vpc/grt_pre.tcl"], ["5_"]),
     ("finish", ["flow/vpc/final_pre.tcl"], ["6_"]),
 ]
 
