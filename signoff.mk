@@ -6,7 +6,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 OWN_DIR = $(CURDIR)/build/own
 
 .PHONY: signoff signoff-run own-checks power-sources power-sources-check final-timing \
-  clock-report clock-report-fault flat-sta flat-sta-fault image-routed
+  clock-report clock-report-fault flat-sta flat-sta-fault image-routed eco eco-dry eco-signoff
 
 # Build the level from its sources to GDS, then judge it. Every step runs, and the
 # target fails at the end if any of them failed.
@@ -78,11 +78,13 @@ FLAT_STA = python3 scripts/flat_sta.py --run $(FULL_OUT) \
 flat-sta:
 	$(FLAT_STA) --work $(FLAT_DIR)/run
 
-# Parasitics with every net taken out must fail: the nets are unannotated and the slack moves
+# Parasitics with all nets but the first taken out must fail: the other nets are
+# unannotated. (A file with no net at all is refused by the SPEF reader.)
 flat-sta-fault:
 	rm -rf $(FLAT_DIR)/empty_spef && mkdir -p $(FLAT_DIR)/empty_spef
 	for spef in $(FULL_OUT)/parasitics/*.spef; do \
-	  sed '/^\*D_NET/,$$d' $$spef > $(FLAT_DIR)/empty_spef/$$(basename $$spef) || exit 1; \
+	  awk '/^\*D_NET/ { nets++ } nets <= 1 { print } nets == 1 && /^\*END/ { exit }' $$spef \
+	    > $(FLAT_DIR)/empty_spef/$$(basename $$spef) || exit 1; \
 	done
 	$(FLAT_STA) --work $(FLAT_DIR)/fault --spef-dir $(FLAT_DIR)/empty_spef > $(FLAT_DIR)/fault.log 2>&1; \
 	  status=$$?; tail -4 $(FLAT_DIR)/fault.log; \
@@ -94,3 +96,33 @@ flat-sta-fault:
 image-routed:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/vpc_routed.png -rd width=1200
+
+# ECO round on the routed level (flow/lib/eco.tcl), against the parasitics of the
+# sign-off run, into a variant of its own; then the flow's fill, final netlist, SPEF
+# and GDS for that variant
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(ECO_VARIANT)
+ECO_SPEF_DIR ?= $(FULL_OUT)/parasitics
+ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_OUT = $(SIGNOFF_OUT)/eco
+# Margins of the round, in ps. On run F1 a hold margin of 15 ps put in 3,300
+# buffers where sign-off saw 4 endpoints under 0.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_ENV = VPC_ECO_ODB=$(RESULTS)/5_route.odb VPC_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+eco:
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) gds
+
+# The edits and legalization alone, on the database of this variant, without routing
+eco-dry:
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	VPC_ECO_DRY=1 $(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco_dry
+
+# The sign-off command on the ECO's result
+eco-signoff:
+	signoff run signoff/vpc.toml -D variant=$(ECO_VARIANT) -j $(FULL_JOBS) --out $(ECO_OUT)

@@ -3,10 +3,15 @@ include = ["signoff/vpc.limits.toml", "signoff/vpc.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow variant whose layout is judged: lanes2 from make finish, lanes2_eco from
+# make eco. Synthesis is the same for both.
+[vars]
+variant = "lanes2"
+
 [files]
 synth = "build/flow/results/asap7/vpc/lanes2/1_2_yosys.v"
-odb = "build/flow/results/asap7/vpc/lanes2/6_final.odb"
-gds = "build/flow/results/asap7/vpc/lanes2/6_final.gds"
+odb = "build/flow/results/asap7/vpc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/vpc/$variant/6_final.gds"
 
 # Own behavioural models: the kit's fakeregfile models have other ports than its LEF
 [[macro]]
