@@ -180,3 +180,13 @@ were made between commits; their RTL is described in the record.
      - 0 (router)
      - n/a
      - r08_first_full_pass.rst
+   * - F1R
+     - e511569
+     - sign-off of F1 on record, both modes; flat sta
+     - -33.7
+     - -43.3
+     - +7.9, FF -2.6
+     - 0
+     - 0
+     - 14,766 (cells)
+     - r09_signoff_record.rst

@@ -16,8 +16,8 @@ import tomllib
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULT = re.compile(r"^flat_sta (\S+) (\S+) setup_ns (\S+) hold_ns (\S+) setup_tns_ns (\S+) hold_tns_ns (\S+)$", re.M)
-UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers", re.M)
-PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers", re.M)
+UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers with loads", re.M)
+PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers$", re.M)
 
 
 def find_figure(tree, key):
@@ -64,12 +64,13 @@ def main():
     if not modes:
         print(f"flat_sta: FAIL, no [[mode]] in {args.config}")
         return 1
-    libs = {"slow": args.slow_libs, "fast": args.fast_libs}
+    # The sign-off run names its corners SS and FF, and extracts one SPEF for each
+    libs = {"SS": args.slow_libs, "FF": args.fast_libs}
 
     print(f"flat_sta: {netlist}, parasitics from {spef_dir}, tolerance {args.tolerance_ps} ps")
     print(f"{'mode':6} {'corner':6} {'check':6} {'sta ns':>9} {'signoff ns':>10} {'diff ps':>8}  verdict")
     for mode in modes:
-        for corner in ("slow", "fast"):
+        for corner in ("SS", "FF"):
             log = os.path.join(args.work, f"{mode['name']}_{corner}.log")
             env = dict(os.environ,
                        VPC_NETLIST=netlist,

@@ -22,10 +22,22 @@ scripts/layout_image.py (`make image`).
 
 The design is **not signed off**. Run F1 of runs/runs.rst took the trial
 netlist through placement with stitched scan chains, the clock trees,
-routing (no violations from the router) and the GDS. Its full sign-off run was
-started but has not finished, so the sign-off figures below are from the
-groups that had reported. The RTL is not frozen. `LANES` is 2. Each figure
-names its run and commit.
+routing and the GDS, and its sign-off run on record (F1R, commit e511569,
+runs/r09_signoff_record.rst) ended SIGNOFF FAIL with 24 groups passed; every
+item that failed is in signoff/pending with its figure. `LANES` is 2. Each
+figure names its run and commit.
+
+**RTL freeze.** The RTL is frozen from the commit that declares `newest`
+packed in rtl/vpc_release.sv, the last change, which the rtl check of run
+F1R called for. The outline is fixed from then on: core
+280.80 x 140.40 um, die 289.44 x 144.72 um, die_area_um2 41,887.8 as the
+floorplan check reads the placed database and the sign-off run reports it.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
+
+Run F2 (the frozen RTL, with repair margins, smaller clock leaves and new
+global-route layer adjustments) is being built; its figures are not in the
+table yet.
 
 ![Routed layout, signal layers M2 to M7](runs/vpc_routed.png)
 
@@ -35,9 +47,11 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | sign-off: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints (worst `u_idx_queue/out_data[24]` to `u_assembly/look[42]`); the flow's own routed timing agrees | F1, e647773 |
-| Hold, SS and FF | >= 0 | sign-off: `func` FF -2.6 ps, TNS -4.8 ps, 4 endpoints; `shift` -68.0 ps at SS on `rst_n` into its synchronizer, from a missing reset exception in the shift mode (added in the working state, see below) | F1, e647773 |
-| Slew and capacitance | Liberty and SDC limits | sign-off: 110 pins over the 320 ps slew limit at FF and 89 at SS, worst 373 ps (`u_out_pack`) | F1, e647773 |
+| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | sign-off: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints (worst `u_idx_queue/out_data[24]` to `u_assembly/look[42]`) | F1R, e511569 |
+| Hold, SS and FF, both modes | >= 0 | sign-off: FF -2.6 ps, TNS -4.8 ps, 4 endpoints, in `func` and `shift` (a chain link into `u_clip_queue/memory_write_addr[0]`); SS +7.9 ps | F1R, e511569 |
+| Flat timing in sta | agrees with the sign-off slack | within 1.1 ps in both modes at SS and FF (`make flat-sta`; its fault run fails) | F1R, this commit |
+| Slew and capacitance | Liberty and SDC limits | sign-off: 110 pins over the 320 ps slew limit at FF, 89 at SS, worst 373 ps (`u_out_pack`); capacitance met | F1R, e511569 |
+| Clock-pin slew | <= 60 ps at TT | 74.6 ps on 67 of 12,207 clock pins | F1R, e511569 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | B2, e667dd7 |
 | Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | B2, e667dd7 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | 99,834 placed, 111,684 logic cells routed | F1 |
@@ -48,11 +62,11 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 | Register files ahead of the `clk` mean | about 40 ps at SS | -5.9 to +58.4 ps (SS), -2.9 to +32.2 ps (FF) | F1, `make clock-report` |
 | Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation of the final netlist passes (3,265 bits) | F1, `make scan-shift` |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
-| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | sign-off, workload activity, bump feed points: VDD 1.48%, VSS 2.22% | F1, e647773 |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | sign-off, workload activity, bump feed points: VDD 1.48% (10.4 mV), VSS 2.22% (15.6 mV) | F1R, e511569 |
 | Coverage | 90% of lines and branches | 100% and 100%, three exclusions with reasons | B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | B2, e667dd7 |
 | Layers and pins | signals M1-M7, pins on M4 and M6, west and east | met (floorplan check, 22 targets) | F1 |
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | SIGNOFF FAIL, 22 passed (drc, lvs, routing, gatesim, equiv, power, ir among them); failed slack, electrical, clocks (clock-pin slew), rtl (11 registers) and record (no --record row), all in signoff/pending, and structure and crossings, which pass since b9c638f; power 205.48 mW (workload) | F1, e647773 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them); failed: record, on its own stale pending row (removed); open: slack, electrical, clocks (clock-pin slew), rtl (11 registers, a naming fault of synthesis, see below); power 205.48 mW (workload) | F1R, e511569 |
 
 Open items:
 
@@ -76,16 +90,26 @@ Open items:
   connection and clocking in shift mode, not their timing, which is left to
   static timing in the `shift` mode.
 - The routed design misses setup on two issue-stage endpoints by up to
-  33.7 ps and hold on two at FF by up to 2.6 ps, and 110 pins exceed the slew
-  limit by up to 53 ps, as the sign-off run reads them (signoff/pending).
-  These are for an ECO on the routed database.
-- Flat timing in sta (`make flat-sta`) and the clock report's fault run have
-  not been run on F1 yet. The `rtl` check finds 11 registers of
-  `u_release` whose next state differs from the RTL while equivalence passes;
-  this is not yet diagnosed.
+  33.7 ps and hold on a chain link at FF by 2.6 ps, and 110 pins exceed the
+  slew limit by up to 53 ps, as run F1R reads them (signoff/pending).
+  `make eco` (flow/lib/eco.tcl) repairs them on the routed database; its dry
+  run on F1 (`make eco-dry`, without routing) reached +17.0 ps of setup and
+  +5.0 ps of hold at FF (estimates on the changed nets) with 79 cells added
+  and 165 nets to reroute, but the round has not been routed or signed off
+  (runs/r09_signoff_record.rst).
+- The rtl check fails 11 registers of run F1R: synthesis widened the
+  unpacked array `u_release.newest` into a two-row memory whose flip-flop
+  names fell on other bits of the RTL. The frozen RTL declares it packed;
+  the check stays open until a layout built from it is checked. Two
+  `u_xform.u_recip.s2_estimate` bits among the 11 were not diagnosed.
+- After run F2's clock tree, by the placement estimate, a port register
+  (`u_vtx_queue/port_pos[18]`) is clocked 38.1 ps before the `clk` mean,
+  against the 30 ps limit (F1: +28.6 ps at the same stage); the tree is
+  not balanced for port registers yet.
 - Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
   so a rebuild to GDS (`make signoff`) needs about five hours.
-- CI takes about 33 minutes, most of it synthesis and placement.
+- CI took 38 minutes (2,288 s) at the last landing, most of it synthesis
+  and placement; the target is about 20.
 
 ## Using the repository
 
@@ -99,6 +123,7 @@ Open items:
 | `make signoff` | Rebuilds the level to GDS, then the flow's routed timing, the sign-off command and every own check (hours; not in CI) |
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
+| `make eco`, `make eco-dry`, `make eco-signoff` | The scripted ECO round on the routed database into the variant `lanes2_eco` (hours: it routes), the same round stopped before routing, and the sign-off command on its result |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
@@ -121,4 +146,4 @@ of its inputs changes (scripts/restamp.py).
 | scripts/ | Own measurements and checks, CI steps |
 | signoff/ | Sign-off configuration and locked limits |
 | doc/ | Specification, interface, integration, implementation, design review |
-| runs/ | Runs table, run records, layout picture |
+| runs/ | Runs table, run records, layout pictures, and signoff.csv, the recorded sign-off figures, written by `signoff run --record` |
