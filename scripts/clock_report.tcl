@@ -45,42 +45,15 @@ set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 puts "clock_report: corner $corner, $parasitics, functional mode"
 
-# Midway between the earliest and latest arrival of a rising clock at a pin
-proc clock_arrival_ps {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      lappend times [sta::time_sta_ui [[$paths next] arrival]]
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || [string match fakeregfile* $master]} {
-      continue
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] .. flow lib clock_points.tcl]
 
 # Insertion delay and skew of each clock
 set failed 0
 set means {}
 foreach clock {clk cfg_clk} {
   set arrivals {}
-  foreach pin [register_clock_pins $clock] {
-    set arrival [clock_arrival_ps $pin]
+  foreach pin [vpc_register_clock_pins $clock] {
+    set arrival [vpc_clock_arrival_ps $pin]
     if {$arrival eq ""} {
       puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
       incr failed
@@ -102,38 +75,7 @@ foreach clock {clk cfg_clk} {
 }
 
 # Registers on port paths against their clock's mean, scan ports aside
-set ports [get_ports -filter "direction != inout"]
-set data_inputs {}
-set data_outputs {}
-foreach port $ports {
-  set name [get_full_name $port]
-  if {$name in {clk cfg_clk VDD VSS} || [string match scan_* $name]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    lappend data_inputs $port
-  } else {
-    lappend data_outputs $port
-  }
-}
-set port_registers {}
-foreach port $data_inputs {
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects [$pin instance] -filter "is_clock"] {
-      dict set port_registers [get_full_name $clock_pin] input
-    }
-  }
-}
-foreach port $data_outputs {
-  foreach pin [get_fanin -to $port -startpoints_only -flat] {
-    if {![$pin is_top_level_port] && [get_property $pin is_clock]} {
-      dict set port_registers [get_full_name $pin] output
-    }
-  }
-}
+set port_registers [vpc_port_clock_pins]
 puts "clock_report: [dict size $port_registers] registers on port paths"
 foreach clock {clk cfg_clk} {
   set mean [dict get $means $clock]
@@ -161,7 +103,7 @@ foreach clock {clk cfg_clk} {
 # Register-file clock pins against the core mean
 set mean [dict get $means clk]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] -filter "is_clock"] {
-  set arrival [clock_arrival_ps $pin]
+  set arrival [vpc_clock_arrival_ps $pin]
   if {$arrival eq ""} {
     puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
     incr failed

@@ -3,6 +3,10 @@
 # Hang the register files on the tree at an early tap
 source $::env(VPC_LIB_DIR)/clock_tap.tcl
 
+# Bring the port registers within reach of their clock's mean
+source $::env(VPC_LIB_DIR)/port_balance.tcl
+vpc_port_balance
+
 # Read the constraints again against the built tree, so that port budgets count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1

@@ -49,7 +49,7 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 |---|---|---|---|
 | Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | sign-off: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints (worst `u_idx_queue/out_data[24]` to `u_assembly/look[42]`) | F1R, e511569 |
 | Hold, SS and FF, both modes | >= 0 | sign-off: FF -2.6 ps, TNS -4.8 ps, 4 endpoints, in `func` and `shift` (a chain link into `u_clip_queue/memory_write_addr[0]`); SS +7.9 ps | F1R, e511569 |
-| Flat timing in sta | agrees with the sign-off slack | within 1.1 ps in both modes at SS and FF (`make flat-sta`; its fault run fails) | F1R, this commit |
+| Flat timing in sta | agrees with the sign-off slack | within 1.1 ps in both modes at SS and FF (`make flat-sta`; its fault run fails) | F1R, a4472d5 |
 | Slew and capacitance | Liberty and SDC limits | sign-off: 110 pins over the 320 ps slew limit at FF, 89 at SS, worst 373 ps (`u_out_pack`); capacitance met | F1R, e511569 |
 | Clock-pin slew | <= 60 ps at TT | 74.6 ps on 67 of 12,207 clock pins | F1R, e511569 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | B2, e667dd7 |
@@ -104,8 +104,10 @@ Open items:
   `u_xform.u_recip.s2_estimate` bits among the 11 were not diagnosed.
 - After run F2's clock tree, by the placement estimate, a port register
   (`u_vtx_queue/port_pos[18]`) is clocked 38.1 ps before the `clk` mean,
-  against the 30 ps limit (F1: +28.6 ps at the same stage); the tree is
-  not balanced for port registers yet.
+  against the 30 ps limit (F1: +28.6 ps at the same stage). The tree hook
+  now balances port registers (flow/lib/port_balance.tcl): tried on F2's
+  tree database it brought them to -14.3 to +25.0 ps with 18 buffers, but
+  no run has been built with it yet.
 - Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
   so a rebuild to GDS (`make signoff`) needs about five hours.
 - CI took 38 minutes (2,288 s) at the last landing, most of it synthesis
