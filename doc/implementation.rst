@@ -81,6 +81,18 @@ the slow corner (flow/lib/clock_tap.tcl). That lead gives the register
 files' write inputs the hold that they need without a long chain of hold
 buffers.
 
+The leaves hold at most 16 sinks within 30 um, so that the wire of a leaf
+does not spoil the clock slew at its registers. After the taps, each port
+register more than 15 ps ahead of its clock's mean is moved behind a buffer
+of its own leaf (flow/lib/port_balance.tcl), since the port budgets count
+from that mean.
+
+Timing repair keeps margins over what the flow estimates: 20 ps of setup
+and 15 ps of hold after the tree and after global routing, and a fifth of
+the slew and load limits in design repair. Global routing leaves more of M2
+and M3 to pin access (adjustments of 0.45 and 0.35, against 0.2 on M4 and
+0.15 above), set in flow/vpc/grt_pre.tcl after the placer has run.
+
 ``make clock-report`` reports insertion delay and skew of both clocks, the
 port registers against their clock's mean (30 ps at most) and each register
 file's lead, one corner at a time from the routed database and its SPEF.
@@ -104,3 +116,22 @@ Target                      Checks
 Each of the project's own checks has a companion target (``-bad``,
 ``-fault`` or ``-faults``) that runs it on a broken input and passes only
 when the check fails there.
+
+``flat-sta`` holds the shift mode with the scan flops' SE pins at 1 rather
+than ``scan_en``: OpenSTA passes no clock edge through a clock gate whose SE
+is held at 1, and would leave every gated register unclocked.
+
+ECO
+---
+
+``make eco`` is the scripted ECO round on the routed database
+(flow/lib/eco.tcl). It reads the database before metal fill with the SPEF of
+the last sign-off run, repairs slew and load, then setup (10 ps of margin)
+and hold (5 ps), legalizes only the new and resized cells while every other
+cell is LOCKED, reroutes the nets whose pins changed or moved through the
+incremental global router and the detailed router, and places the fillers
+again. The flow's own fill, final netlist, SPEF and GDS follow in the
+variant ``lanes2_eco``, which ``make eco-signoff`` judges
+(``signoff run -D variant=lanes2_eco``). ``make eco-dry`` stops before
+routing and prints what the round would change. The clock tree is not
+edited by the round.
