@@ -100,8 +100,11 @@ Open items:
 - The rtl check fails 11 registers of run F1R: synthesis widened the
   unpacked array `u_release.newest` into a two-row memory whose flip-flop
   names fell on other bits of the RTL. The frozen RTL declares it packed;
-  the check stays open until a layout built from it is checked. Two
-  `u_xform.u_recip.s2_estimate` bits among the 11 were not diagnosed.
+  the check stays open until a layout built from it is checked. Two more,
+  `u_xform.u_recip.s2_estimate[23]` and `[24]`, differ only from power-up:
+  they read `s1_chord[2][39]`, whose next state is a constant that
+  synthesis removed while the check starts the RTL's copy free. The RTL is
+  not changed for it yet.
 - After run F2's clock tree, by the placement estimate, a port register
   (`u_vtx_queue/port_pos[18]`) is clocked 38.1 ps before the `clk` mean,
   against the 30 ps limit (F1: +28.6 ps at the same stage). The tree hook
