@@ -190,3 +190,33 @@ were made between commits; their RTL is described in the record.
      - 0
      - 14,766 (cells)
      - r09_signoff_record.rst
+   * - F2, tree
+     - 980ea9b
+     - clock trees and repair (build of its own)
+     - 0 (+11.2)
+     - 0
+     - +15.0 (repair)
+     - n/a
+     - n/a
+     - n/a
+     - r10_second_pass.rst
+   * - F2, global route
+     - 980ea9b
+     - global routing and repair
+     - 0 (+20.3)
+     - 0
+     - +15.0 (repair)
+     - 0
+     - n/a
+     - n/a
+     - r10_second_pass.rst
+   * - F2P
+     - 980ea9b
+     - detailed routing, GDS; sign-off of slack, electrical, clocks, rtl
+     - 0 (+18.1)
+     - 0
+     - +19.2, FF +7.4
+     - 0
+     - 0 (router)
+     - n/a
+     - r10_second_pass.rst

@@ -35,9 +35,14 @@ floorplan check reads the placed database and the sign-off run reports it.
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
 
-Run F2 (the frozen RTL, with repair margins, smaller clock leaves and new
-global-route layer adjustments) is being built; its figures are not in the
-table yet.
+Run F2 built the frozen RTL (commit 980ea9b) again with repair margins,
+smaller clock leaves and new global-route layer adjustments, and routed it
+clean. Its partial sign-off run (F2P: slack, electrical, clocks and rtl
+only; runs/r10_second_pass.rst) met setup and hold in both modes at every
+corner (+18.1 ps at SS, +7.4 ps of hold at FF) and the slew and load
+limits, and left two rtl registers and the clock-pin slew open; the
+pending list now follows F2P. F2 has no full sign-off run yet, so the
+sign-off row below is still F1R's.
 
 ![Routed layout, signal layers M2 to M7](runs/vpc_routed.png)
 
@@ -47,18 +52,18 @@ open boxes. It is drawn by scripts/gds_image.py (`make image-routed`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | sign-off: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints (worst `u_idx_queue/out_data[24]` to `u_assembly/look[42]`) | F1R, e511569 |
-| Hold, SS and FF, both modes | >= 0 | sign-off: FF -2.6 ps, TNS -4.8 ps, 4 endpoints, in `func` and `shift` (a chain link into `u_clip_queue/memory_write_addr[0]`); SS +7.9 ps | F1R, e511569 |
+| Core clock setup, SS, 5% OCV (10% on SRAMs), 27 ps | WNS 0 at sign-off | F2P: met, +18.1 ps (TT +224.0, FF +281.0). F1R: WNS -33.7 ps, TNS -43.3 ps, 4 endpoints | F2P, 980ea9b; F1R, e511569 |
+| Hold, SS and FF, both modes | >= 0 | F2P: met, SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F1R: FF -2.6 ps, TNS -4.8 ps, 4 endpoints (a chain link) | F2P, 980ea9b; F1R, e511569 |
 | Flat timing in sta | agrees with the sign-off slack | within 1.1 ps in both modes at SS and FF (`make flat-sta`; its fault run fails) | F1R, a4472d5 |
-| Slew and capacitance | Liberty and SDC limits | sign-off: 110 pins over the 320 ps slew limit at FF, 89 at SS, worst 373 ps (`u_out_pack`); capacitance met | F1R, e511569 |
-| Clock-pin slew | <= 60 ps at TT | 74.6 ps on 67 of 12,207 clock pins | F1R, e511569 |
+| Slew and capacitance | Liberty and SDC limits | F2P: met (worst slew 304 ps at FF against 320). F1R: 110 pins over at FF, worst 373 ps | F2P, 980ea9b; F1R, e511569 |
+| Clock-pin slew | <= 60 ps at TT | F2P: 72.5 ps on 18 of 12,207 clock pins (F1R: 74.6 ps on 67) | F2P, 980ea9b |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | B2, e667dd7 |
 | Latency, last vertex in to out | <= 28 cycles | 24 (setup), 24 (lone clip request) | B2, e667dd7 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | 99,834 placed, 111,684 logic cells routed | F1 |
 | SLVT share of cells | <= 25% | 12.0% routed (`make check-vt`) | F1 |
 | Outline | 2:1 rectangle, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um, 45.7% at floorplan | F1 |
-| Port registers against the clock mean | within 30 ps at every corner | `clk` +26.4 ps (SS), +21.3 ps (FF); `cfg_clk` +8.1 ps (SS), extracted | F1, `make clock-report` |
-| Clock insertion and skew, `clk` | | SS 300.9 to 400.2 ps (skew 99.2 ps), FF 182.1 to 241.4 ps (59.2 ps), extracted | F1, `make clock-report` |
+| Port registers against the clock mean | within 30 ps at every corner | F2: `clk` -43.7 ps (SS, extracted), over; F1: +26.4 ps (SS), +21.3 ps (FF); `cfg_clk` within 28.9 ps | F2, `make clock-report`; F1 |
+| Clock insertion and skew, `clk` | | F2: SS 298.6 to 377.7 ps (skew 79.1 ps); F1: SS 300.9 to 400.2 ps (99.2 ps), FF 182.1 to 241.4 ps (59.2 ps), extracted | F2, F1, `make clock-report` |
 | Register files ahead of the `clk` mean | about 40 ps at SS | -5.9 to +58.4 ps (SS), -2.9 to +32.2 ps (FF) | F1, `make clock-report` |
 | Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | 7 x 1,677-1,678 and 1 x 465 flops; shift simulation of the final netlist passes (3,265 bits) | F1, `make scan-shift` |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
@@ -89,32 +94,36 @@ Open items:
 - The scan shift simulation has no cell delays, so it proves the chains'
   connection and clocking in shift mode, not their timing, which is left to
   static timing in the `shift` mode.
-- The routed design misses setup on two issue-stage endpoints by up to
-  33.7 ps and hold on a chain link at FF by 2.6 ps, and 110 pins exceed the
-  slew limit by up to 53 ps, as run F1R reads them (signoff/pending).
-  `make eco` (flow/lib/eco.tcl) repairs them on the routed database; its dry
-  run on F1 (`make eco-dry`, without routing) reached +17.0 ps of setup and
-  +5.0 ps of hold at FF (estimates on the changed nets) with 79 cells added
-  and 165 nets to reroute, but the round has not been routed or signed off
+- Run F1 missed setup by 33.7 ps, hold by 2.6 ps and the slew limit on 110
+  pins; run F2, with the repair margins, meets all three (F2P). `make eco`
+  (flow/lib/eco.tcl) is a scripted round for such misses on the routed
+  database; its dry run on F1 (`make eco-dry`, without routing) reached
+  +17.0 ps of setup and +5.0 ps of hold at FF (estimates on the changed
+  nets) with 79 cells added, but no round has been routed or signed off
   (runs/r09_signoff_record.rst).
-- The rtl check fails 11 registers of run F1R: synthesis widened the
-  unpacked array `u_release.newest` into a two-row memory whose flip-flop
-  names fell on other bits of the RTL. The frozen RTL declares it packed;
-  the check stays open until a layout built from it is checked. Two more,
-  `u_xform.u_recip.s2_estimate[23]` and `[24]`, differ only from power-up:
-  they read `s1_chord[2][39]`, whose next state is a constant that
-  synthesis removed while the check starts the RTL's copy free. The RTL is
-  not changed for it yet.
-- After run F2's clock tree, by the placement estimate, a port register
-  (`u_vtx_queue/port_pos[18]`) is clocked 38.1 ps before the `clk` mean,
-  against the 30 ps limit (F1: +28.6 ps at the same stage). The tree hook
-  now balances port registers (flow/lib/port_balance.tcl): tried on F2's
-  tree database it brought them to -14.3 to +25.0 ps with 18 buffers, but
-  no run has been built with it yet.
-- Detailed routing took 3 h 39 min on eight threads with a peak of 41.7 GB,
-  so a rebuild to GDS (`make signoff`) needs about five hours.
-- CI took 38 minutes (2,288 s) at the last landing, most of it synthesis
-  and placement; the target is about 20.
+- The rtl check of F2P fails two registers, `u_xform.u_recip.s2_estimate[23]`
+  and `[24]`, from power-up only: they read `s1_chord[2][39]`, whose next
+  state is a constant that synthesis removed while the check starts the
+  RTL's copy free. The RTL is not changed for it yet. (F1R's other nine,
+  from the synthesis names of `u_release.newest`, are gone with the packed
+  array.)
+- Clock pins of the lanes' gated info registers reach 72.5 ps of slew at
+  TT against 60 (F2P, 18 pins).
+- In run F2 a port register (`u_vtx_queue/port_pos[17]`) is clocked
+  43.7 ps before the `clk` mean at SS from the SPEF, against the 30 ps
+  limit (F1: +26.4 ps). The tree hook now balances port registers
+  (flow/lib/port_balance.tcl): tried on F2's tree database it brought them
+  to -14.3 to +25.0 ps with 18 buffers, but no run has been built with it
+  yet.
+- Detailed routing took 3 h 14 min on eight threads in run F2 (F1:
+  3 h 41 min) with a peak of 41.5 GB, so a rebuild to GDS (`make signoff`)
+  needs about four and a half hours. `make signoff` has not been run end to
+  end in one go; its steps have, one by one.
+- CI on a clean clone of 9d4ec8d: 9 passed, 0 failed, in 40 minutes on a
+  machine busy with detailed routing (38 minutes at the last landing), most
+  of it synthesis and placement; the target is about 20.
+- runs/signoff.csv holds F1R's figures, so the record check will fail on
+  F2 until a full run of it is recorded.
 
 ## Using the repository
 
