@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling: twice the estimate of about 53,000 cells
+# Planned size for the size check: about twice the estimate of 53,000 cells,
+# as trial synthesis with two lanes confirmed (101,119 cells)
 cells = 106000
 
 [limits]
@@ -104,3 +105,10 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 2:1 rectangle at 46% starting utilization,
+# die 289.44 x 144.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 41887.0
+max = 41889.0
