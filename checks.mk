@@ -4,7 +4,7 @@ CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 CHECK_DIR = $(CURDIR)/build/checks
 CHECK_PLACED ?= $(CURDIR)/build/flow/results/asap7/vpc/$(FLOW_VARIANT)/3_place.odb
 CHECK_CONFIG = $(CURDIR)/flow/vpc/config.mk
-CHECK_JOBS ?= 2
+CHECK_JOBS ?= 4
 CHECK_SCRIPT = openroad -no_init -no_splash -threads 1 -python -exit $(CURDIR)/scripts/check_floorplan.py -- \
   --lanes $(LANES)
 
@@ -18,6 +18,7 @@ FLOORPLAN_FAULTS = floorplan_other_run die_shrunk die_narrow die_notched \
   queue_pins_west clip_queue_west clip_queue_flipped blockage_missing logic_in_channel halo_wider \
   pin_missing pin_north pin_on_m5 pin_wrong_edge \
   routing_m8_setting routing_m8_database pin_on_m8 wire_on_m9 grid_below_m9 \
+  region_member_out region_intruder region_no_room \
   plain_flop flop_se_tied clock_gate_se_tied \
   chains_stitched chains_mixed chains_end_on_sync chains_one_tied
 FAULT_DIR = $(CHECK_DIR)/faults

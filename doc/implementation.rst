@@ -30,6 +30,29 @@ Target          What it builds
 routed timing, the sign-off command and the project's own checks. It takes
 several hours on eight threads and is not part of CI.
 
+Small-primitive regions
+-----------------------
+
+Each lane's ``vpc_smallprim`` has a fenced region for the late change. The
+floorplan sizes it for the four-sample version (``SMALLPRIM_PADDING`` of 1.45
+over the unit's cell area at the starting utilization) and marks the unit's
+boundary nets do-not-touch, so that repair never buffers the ports that the
+late change rewires. The clock net is left to the tree builder. After global
+placement the region is centred on the unit's cells, clear of the macros,
+and made exclusive with a group of the unit's cells, so the legalizer keeps
+every one of them inside and every other cell out. Cells that repair adds
+later on the unit's internal nets join the group before each legalization
+(flow/lib/region_members.tcl), and a scan flop swapped in at the floorplan
+keeps its region.
+
+Spare gates for a metal-only change are placed in each region and beside the
+register block: twelve gates (NAND2, NOR2, INV, BUF, AND2, OR2, AOI22,
+OAI22, XOR2) and a tie cell a set, inputs tied low and outputs open, held
+do-not-touch. ``make check-floorplan`` holds each region to its unit (every
+unit cell inside and in the group, no other cell inside, free area at least
+the padding, a full set of spares), and its fault run shows each of these
+failing once.
+
 Constraints
 -----------
 

@@ -52,6 +52,9 @@ ORIENTATIONS = {
 
 # Cell and instance names
 SCAN_FLOP = re.compile(r"^SDFH")
+SMALLPRIM_CELL = re.compile(r"^g_lane\\?\[(\d+)\\?\]\.u_lane/u_smallprim/")
+SPARE_CELL = re.compile(r"^spare_(\w+)_(\d+|tie)$")
+SPARES_PER_SET = 13
 SEQUENTIAL_NAMES = ((re.compile(r"^ICG"), "clock gate"), (re.compile(r"^(ASYNC_)?S?DFF|^SDF"), "flop"),
                     (re.compile(r"^D[HL]L"), "latch"))
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
@@ -59,7 +62,8 @@ SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1(\\?\[\d+\\?\])?(\$|$)")
 
 # Flow settings read through make
 SETTINGS = ("DESIGN_NAME", "PLATFORM", "PLATFORM_DIR", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-            "MIN_CLK_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "FASTROUTE_TCL")
+            "MIN_CLK_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "FASTROUTE_TCL",
+            "SMALLPRIM_PADDING", "CORE_UTILIZATION_TARGET")
 DETAIL_LINES = 6
 
 
@@ -767,6 +771,71 @@ def check_layers(report, block, settings):
         for name, level in sorted(reached.items())))
 
 
+def check_regions(report, block, settings, lanes):
+    """Hold each lane's small-primitive unit to its fenced, padded region."""
+    dbu = block.getDbUnitsPerMicron()
+    padding = float(settings["SMALLPRIM_PADDING"])
+    utilization = float(settings["CORE_UTILIZATION_TARGET"])
+    units = defaultdict(list)
+    spares = defaultdict(list)
+    for inst, master, name in cells_of(block):
+        match = SMALLPRIM_CELL.match(inst.getName())
+        if match:
+            units[f"smallprim_lane{match.group(1)}"].append(inst)
+        match = SPARE_CELL.match(inst.getName())
+        if match:
+            spares[match.group(1)].append(inst)
+    groups = {group.getName(): group for group in block.getGroups() if group.getRegion() is not None}
+
+    missing = [f"lane {lane} has no region smallprim_lane{lane}" for lane in range(lanes)
+               if f"smallprim_lane{lane}" not in groups]
+    report.judge("regions", missing, f"{len(groups)} fenced regions for {lanes} lanes")
+    outside, strays, intruders, short, fences = [], [], [], [], []
+    for name, group in sorted(groups.items()):
+        region = group.getRegion()
+        if region.getRegionType() != "EXCLUSIVE":
+            fences.append(f"{name} is {region.getRegionType()}, not EXCLUSIVE")
+        box = rect(region.getBoundaries()[0])
+        members = {inst.getId() for inst in group.getInsts()}
+        unit = units.get(name, [])
+        for inst in unit:
+            if inst.getId() not in members:
+                strays.append(f"{inst.getName()} is not in group {name}")
+            cell = rect(inst.getBBox())
+            if cell[0] < box[0] or cell[1] < box[1] or cell[2] > box[2] or cell[3] > box[3]:
+                outside.append(f"{inst.getName()} at ({um(cell[0], dbu):.2f}, {um(cell[1], dbu):.2f}) um "
+                               f"is outside {name}")
+        occupied = 0
+        for inst, master, cell_name in cells_of(block):
+            cell = rect(inst.getBBox())
+            if not overlaps(cell, box):
+                continue
+            occupied += (min(cell[2], box[2]) - max(cell[0], box[0])) * (min(cell[3], box[3]) - max(cell[1], box[1]))
+            if inst.getId() not in members and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
+                intruders.append(f"{inst.getName()} ({cell_name}) lies in {name} outside its group")
+        unit_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in unit)
+        free = (box[2] - box[0]) * (box[3] - box[1]) - occupied
+        needed = (padding - 1) * unit_area / utilization
+        line = (f"{name}: {um(free, dbu * dbu):.1f} um2 free for {um(needed, dbu * dbu):.1f} um2 of padding "
+                f"({len(unit)} cells, {um(unit_area, dbu * dbu):.1f} um2)")
+        if free < needed:
+            short.append(line)
+        print(f"{'':26}{line}", flush=True)
+        if len(spares.get(name, [])) != SPARES_PER_SET:
+            short.append(f"{name} holds {len(spares.get(name, []))} spare cells, expected {SPARES_PER_SET}")
+        if not unit:
+            strays.append(f"no cell of {name}'s unit in the netlist")
+    if len(spares.get("regs", [])) != SPARES_PER_SET:
+        short.append(f"the register block has {len(spares.get('regs', []))} spare cells, expected {SPARES_PER_SET}")
+    report.judge("region fences", fences, "every region exclusive")
+    report.judge("region members", outside + strays, f"{sum(len(unit) for unit in units.values())} unit cells "
+                 f"inside their regions" if not outside + strays else f"{len(outside)} outside, {len(strays)} ungrouped")
+    report.judge("region keep-out", intruders, "no other cell inside a region" if not intruders
+                 else f"{len(intruders)} other cells inside")
+    report.judge("region padding", short, "free area and spare cells as planned" if not short
+                 else f"{len(short)} shortfalls")
+
+
 def scan_ports(block, name):
     ports = [bterm for bterm in block.getBTerms() if bterm.getName().split("[")[0] == name]
     return sorted(ports, key=lambda bterm: int(re.sub(r"\D", "", bterm.getName()) or 0))
@@ -900,6 +969,8 @@ def run_check(arguments):
         check_pins(report, block, rtl_ports)
         progress("routing layers")
         check_layers(report, block, settings)
+        progress("small-primitive regions")
+        check_regions(report, block, settings, arguments.lanes)
         progress("scan")
         check_scan(report, block, ScanData(block, sequential, clocks), arguments.require_chains)
     except (Unreadable, ValueError, KeyError, OSError) as error:
@@ -1058,6 +1129,9 @@ FAULTS = {
     "pin_on_m8": ("FAIL", "shapes above M7", r"pin clip_data\[7\] on M8"),
     "wire_on_m9": ("FAIL", "shapes above M7", r"net vtx_valid has a wire on M9"),
     "grid_below_m9": ("FAIL", "power grid", r"VDD has no M9 straps"),
+    "region_member_out": ("FAIL", "region members", r"is outside smallprim_lane0"),
+    "region_intruder": ("FAIL", "region keep-out", r"lies in smallprim_lane1 outside its group"),
+    "region_no_room": ("FAIL", "region padding", r"smallprim_lane0: [0-9.]+ um2 free for [0-9.]+ um2 of padding"),
     "plain_flop": ("FAIL", "scan flops", r"is a DFFHQNx1"),
     "flop_se_tied": ("FAIL", "scan enable", r"has SE from tie"),
     "clock_gate_se_tied": ("FAIL", "scan enable", r"has SE from tie"),
@@ -1162,6 +1236,19 @@ def make_fault(arguments):
             for box in list(swire.getWires()):
                 if not box.isVia() and box.getTechLayer().getName() == "M9":
                     odb.dbSBox_destroy(box)
+
+    # Small-primitive regions
+    elif name == "region_member_out":
+        inst = next(inst for inst in block.getInsts() if SMALLPRIM_CELL.match(inst.getName()))
+        box = block.findGroup("smallprim_lane0").getRegion().getBoundaries()[0]
+        inst.setLocation(box.xMin() - 5 * dbu, inst.getLocation()[1])
+    elif name == "region_intruder":
+        box = block.findGroup("smallprim_lane1").getRegion().getBoundaries()[0]
+        inst = next(inst for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith("NAND2") and inst.getGroup() is None)
+        inst.setLocation((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    elif name == "region_no_room":
+        config_lines.append("export SMALLPRIM_PADDING = 3.0")
 
     # Scan
     elif name == "plain_flop":

@@ -42,8 +42,11 @@ layout() {
     return
   fi
   step floorplan make --no-print-directory check-floorplan
-  step floorplan-faults make --no-print-directory check-floorplan-faults
-  step early make --no-print-directory early
+
+  # Run the fault copies beside the early sign-off run, which both read the placed design
+  step floorplan-faults make --no-print-directory check-floorplan-faults &
+  step early make --no-print-directory early &
+  wait
 }
 
 verification &

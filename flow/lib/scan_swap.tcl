@@ -21,8 +21,12 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

@@ -15,5 +15,6 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize the new cells
 repair_timing_helper
+source $::env(VPC_LIB_DIR)/region_members.tcl
 detailed_placement
 check_placement -verbose

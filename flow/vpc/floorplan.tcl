@@ -207,6 +207,30 @@ for {set index 0} {$index < [llength $lanes]} {incr index} {
     }
     puts [format "Floorplan: region for %s, %.1f um2 of cells in %.1f x %.1f um" \
       $path $area $side $side]
+
+    # Keep repair off the unit's boundary nets, so that its ports stay as the
+    # late change expects them. Its clock is left to the tree builder.
+    array unset member
+    foreach inst [dict get $unit_insts $path] {
+      set member([$inst getId]) 1
+    }
+    set boundary 0
+    foreach inst [dict get $unit_insts $path] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked] || [$net isDoNotTouch]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {![info exists member([[$other getInst] getId])]} {
+            $net setDoNotTouch 1
+            incr boundary
+            break
+          }
+        }
+      }
+    }
+    puts "Floorplan: $boundary boundary nets of $path kept from repair"
   }
 }
 

@@ -2,14 +2,13 @@
 
 # Centre each small-primitive region on where global placement put its test, inside
 # the core and clear of the macros, then move the test's cells into the region in
-# the order that global placement gave them. The global placer ignores the region's
-# members, and binding them as a group makes the legalizer keep every other cell
-# out, so the region is applied here and stays open to other logic.
+# the order that global placement gave them. The region is fenced from here on:
+# its cells form a group, so the legalizer keeps every one of them inside and
+# every other cell out, and the padding stays free for the late change.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach region [$block getRegions] {
   set name [$region getName]
-  set type [$region getRegionType]
   set box [lindex [$region getBoundaries] 0]
   set side_x [expr {[$box xMax] - [$box xMin]}]
   set side_y [expr {[$box yMax] - [$box yMin]}]
@@ -52,7 +51,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $left $bottom [expr {$left + $side_x}] [expr {$bottom + $side_y}]
-  $region setRegionType $type
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
 
   set width [expr {max($x1 - $x0, 1)}]
   set height [expr {max($y1 - $y0, 1)}]
@@ -63,11 +63,65 @@ foreach region [$block getRegions] {
     $inst setLocation [expr {$left + round(double($x - $x0) / $width * $room_x)}] \
       [expr {$bottom + round(double($y - $y0) / $height * $room_y)}]
     $region addInst $inst
+    $group addInst $inst
   }
   puts [format "Placement: %d cells moved into region %s at (%.2f, %.2f) um" [llength $members] \
     $name [expr {$left / double([$block getDbUnitsPerMicron])}] \
     [expr {$bottom / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Place spare gates for a metal-only change: one set in each region and one
+# beside the register block. Their inputs are tied low and their outputs open.
+set spare_masters {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1}
+set db [ord::get_db]
+proc place_spares {block name x y group} {
+  global spare_masters db
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "spare_${name}_tie"]
+  set low [odb::dbNet_create $block "spare_${name}_low"]
+  [$tie findITerm L] connect $low
+  set cells [list $tie]
+  set start_x $x
+  foreach master $spare_masters {
+    lappend cells [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] \
+      "spare_${name}_[llength $cells]"]
+    foreach iterm [[lindex $cells end] getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+  }
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    if {$group ne ""} {
+      $group addInst $cell
+    }
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+  }
+  $low setDoNotTouch 1
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "Placement: %d spare cells %s at (%.2f, %.2f) um" [llength $cells] $name \
+    [expr {$start_x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  place_spares $block [$group getName] [$box xMin] [expr {[$box yMax] - 2 * $row_height}] $group
+}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_regs/*" [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+place_spares $block regs [expr {$sum_x / $count}] [expr {$sum_y / $count}] ""
 
 # Stitch the scan chains now that every flop has a place
 source $::env(VPC_LIB_DIR)/scan_stitch.tcl
