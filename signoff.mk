@@ -2,20 +2,35 @@
 
 FULL_OUT = $(SIGNOFF_OUT)/full
 FULL_JOBS ?= 8
-FINAL_ODB = $(RESULTS)/6_final.odb
+# The variant that the own checks judge: the routed level, or its repair round
+JUDGED_VARIANT ?= $(FLOW_VARIANT)
+JUDGED_OUT ?= $(FULL_OUT)
+JUDGED_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(JUDGED_VARIANT)
+JUDGED_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(JUDGED_VARIANT),$(ORFS))
+FINAL_ODB = $(JUDGED_RESULTS)/6_final.odb
 OWN_DIR = $(CURDIR)/build/own
 
 .PHONY: signoff signoff-run own-checks power-sources power-sources-check final-timing \
-  clock-report clock-report-fault flat-sta flat-sta-fault image-routed eco eco-dry eco-signoff
+  clock-report clock-report-fault flat-sta flat-sta-fault image-routed repair repair-dry repair-signoff
 
-# Build the level from its sources to GDS, then judge it. Every step runs, and the
+# Build the level from its sources to GDS, then judge it. Where the sign-off run
+# finds setup, hold, slew or load misses, the repair round on the routed database
+# follows, and its result is judged and checked instead. Every step runs, and the
 # target fails at the end if any of them failed.
 signoff:
 	$(MAKE) finish
 	$(MAKE) final-timing
-	failed=""; \
-	for step in power-sources-check signoff-run own-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	failed=""; variant=$(FLOW_VARIANT); out=$(FULL_OUT); \
+	$(MAKE) --no-print-directory signoff-run; \
+	if python3 scripts/needs_repair.py $(FULL_OUT)/report.json; then \
+	  variant=$(REPAIR_VARIANT); out=$(REPAIR_OUT); \
+	  $(MAKE) --no-print-directory repair || failed="$$failed repair"; \
+	  $(MAKE) --no-print-directory repair-signoff || failed="$$failed repair-signoff"; \
+	elif ! grep -q '"verdict": "PASS"' $(FULL_OUT)/report.json; then \
+	  failed="$$failed signoff-run"; \
+	fi; \
+	for step in power-sources-check own-checks; do \
+	  $(MAKE) --no-print-directory $$step JUDGED_VARIANT=$$variant JUDGED_OUT=$$out || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -28,7 +43,7 @@ signoff-run:
 own-checks:
 	failed=""; \
 	for step in "check-floorplan CHECK_CHAINS=required" check-floorplan-faults \
-	  "check-targets VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(FULL_OUT)" "check-targets-bad VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(FULL_OUT)" \
+	  "check-targets VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(JUDGED_OUT)" "check-targets-bad VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(JUDGED_OUT)" \
 	  scan-shift scan-shift-fault clock-report clock-report-fault flat-sta flat-sta-fault; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
@@ -53,8 +68,8 @@ final-timing:
 	VPC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=report_final_shift
 
 # Insertion delay, port register skew and register-file clock lead, one corner a session
-CLOCK_REPORT = VPC_ODB=6_final.odb VPC_ODB_SDC=6_final.sdc VPC_SPEF=$(RESULTS)/6_final.spef \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+CLOCK_REPORT = VPC_ODB=6_final.odb VPC_ODB_SDC=6_final.sdc VPC_SPEF=$(JUDGED_RESULTS)/6_final.spef \
+  $(JUDGED_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
 
 clock-report:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_slow CORNERS=slow
@@ -72,7 +87,7 @@ clock-report-fault:
 # Flat timing in sta from the sign-off run's netlist and parasitics, held to its slack
 FLAT_DIR = $(OWN_DIR)/flat_sta
 flat_libs = $(shell $(ORFS) print-$(1)_LIB_FILES 2>/dev/null | sed -n 's/^$(1)_LIB_FILES: //p')
-FLAT_STA = python3 scripts/flat_sta.py --run $(FULL_OUT) \
+FLAT_STA = python3 scripts/flat_sta.py --run $(JUDGED_OUT) \
   --slow-libs "$(call flat_libs,SLOW)" --fast-libs "$(call flat_libs,FAST)"
 
 flat-sta:
@@ -82,7 +97,7 @@ flat-sta:
 # unannotated. (A file with no net at all is refused by the SPEF reader.)
 flat-sta-fault:
 	rm -rf $(FLAT_DIR)/empty_spef && mkdir -p $(FLAT_DIR)/empty_spef
-	for spef in $(FULL_OUT)/parasitics/*.spef; do \
+	for spef in $(JUDGED_OUT)/parasitics/*.spef; do \
 	  awk '/^\*D_NET/ { nets++ } nets <= 1 { print } nets == 1 && /^\*END/ { exit }' $$spef \
 	    > $(FLAT_DIR)/empty_spef/$$(basename $$spef) || exit 1; \
 	done
@@ -97,32 +112,32 @@ image-routed:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/vpc_routed.png -rd width=1200
 
-# ECO round on the routed level (flow/lib/eco.tcl), against the parasitics of the
-# sign-off run, into a variant of its own; then the flow's fill, final netlist, SPEF
-# and GDS for that variant
-ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= $(FULL_OUT)/parasitics
-ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-ECO_OUT = $(SIGNOFF_OUT)/eco
+# Repair round on the routed level (flow/lib/repair.tcl), against the parasitics of
+# the sign-off run, into a variant of its own; then the flow's fill, final netlist,
+# SPEF and GDS for that variant
+REPAIR_VARIANT = $(FLOW_VARIANT)_repair
+REPAIR_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(REPAIR_VARIANT)
+REPAIR_SPEF_DIR ?= $(FULL_OUT)/parasitics
+REPAIR_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REPAIR_VARIANT),$(ORFS))
+REPAIR_OUT = $(SIGNOFF_OUT)/repair
 # Margins of the round, in ps. On run F1 a hold margin of 15 ps put in 3,300
 # buffers where sign-off saw 4 endpoints under 0.
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
-ECO_ENV = VPC_ECO_ODB=$(RESULTS)/5_route.odb VPC_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+REPAIR_SETUP_MARGIN ?= 10
+REPAIR_HOLD_MARGIN ?= 5
+REPAIR_ENV = VPC_REPAIR_ODB=$(RESULTS)/5_route.odb VPC_REPAIR_SPEF_DIR=$(abspath $(REPAIR_SPEF_DIR)) \
+  VPC_REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) VPC_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN)
 
-eco:
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) gds
+repair:
+	rm -rf $(REPAIR_RESULTS) && mkdir -p $(REPAIR_RESULTS)
+	$(REPAIR_ENV) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=repair
+	$(REPAIR_ORFS) do-finish
+	$(REPAIR_ORFS) gds
 
 # The edits and legalization alone, on the database of this variant, without routing
-eco-dry:
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	VPC_ECO_DRY=1 $(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco_dry
+repair-dry:
+	rm -rf $(REPAIR_RESULTS) && mkdir -p $(REPAIR_RESULTS)
+	VPC_REPAIR_DRY=1 $(REPAIR_ENV) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=repair_dry
 
-# The sign-off command on the ECO's result
-eco-signoff:
-	signoff run signoff/vpc.toml -D variant=$(ECO_VARIANT) -j $(FULL_JOBS) --out $(ECO_OUT)
+# The sign-off command on the repaired level
+repair-signoff:
+	signoff run signoff/vpc.toml -D variant=$(REPAIR_VARIANT) -j $(FULL_JOBS) --out $(REPAIR_OUT)

@@ -144,17 +144,24 @@ when the check fails there.
 than ``scan_en``: OpenSTA passes no clock edge through a clock gate whose SE
 is held at 1, and would leave every gated register unclocked.
 
-ECO
----
+Repair round
+------------
 
-``make eco`` is the scripted ECO round on the routed database
-(flow/lib/eco.tcl). It reads the database before metal fill with the SPEF of
-the last sign-off run, repairs slew and load, then setup (10 ps of margin)
+``make repair`` is the scripted repair round on the routed database
+(flow/lib/repair.tcl). It reads the database before metal fill with the SPEF
+of the last sign-off run, repairs slew and load, then setup (10 ps of margin)
 and hold (5 ps), legalizes only the new and resized cells while every other
 cell is LOCKED, reroutes the nets whose pins changed or moved through the
 incremental global router and the detailed router, and places the fillers
 again. The flow's own fill, final netlist, SPEF and GDS follow in the
-variant ``lanes2_eco``, which ``make eco-signoff`` judges
-(``signoff run -D variant=lanes2_eco``). ``make eco-dry`` stops before
+variant ``lanes2_repair``, which ``make repair-signoff`` judges
+(``signoff run -D variant=lanes2_repair``). ``make repair-dry`` stops before
 routing and prints what the round would change. The clock tree is not
 edited by the round.
+
+``make signoff`` runs the round only where the build needs it: when the
+sign-off run of the routed level has a setup, hold, slew or load item that
+failed or is open (scripts/needs_repair.py reads its report), the round
+follows, and the repaired variant is judged by the sign-off command and the
+own checks in its place. ``make eco`` and the ``vpc_eco`` level are kept for
+the late change.

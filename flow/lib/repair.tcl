@@ -1,4 +1,4 @@
-# ECO round on the routed level
+# Repair round on the routed level
 #
 # Reads the routed database before metal fill, with the parasitics that the sign-off
 # run extracted from it, and then:
@@ -11,30 +11,30 @@
 # Writes RESULTS_DIR/5_route.odb and 5_route.sdc, from which the flow's own final
 # stages make the fill, the final netlist, the SPEF and the GDS.
 #
-# Environment: VPC_ECO_ODB (routed database), VPC_ECO_SPEF_DIR (SS.spef and FF.spef of
-# the sign-off run), VPC_SDC (the flow's constraints), VPC_ECO_SETUP_MARGIN and
-# VPC_ECO_HOLD_MARGIN (ps), SLEW_MARGIN and CAP_MARGIN (percent); VPC_ECO_DRY = 1 stops
+# Environment: VPC_REPAIR_ODB (routed database), VPC_REPAIR_SPEF_DIR (SS.spef and FF.spef of
+# the sign-off run), VPC_SDC (the flow's constraints), VPC_REPAIR_SETUP_MARGIN and
+# VPC_REPAIR_HOLD_MARGIN (ps), SLEW_MARGIN and CAP_MARGIN (percent); VPC_REPAIR_DRY = 1 stops
 # before routing. The margins are smaller than the flow's, since the round starts
 # from extracted parasitics: only the nets that it changes are estimates.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-foreach name {VPC_ECO_ODB VPC_ECO_SPEF_DIR VPC_SDC VPC_ECO_SETUP_MARGIN VPC_ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN} {
+foreach name {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC VPC_REPAIR_SETUP_MARGIN VPC_REPAIR_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "eco: FAIL, $name is not set"
+    puts "repair: FAIL, $name is not set"
     exit 1
   }
 }
-set spef_files [dict create slow $::env(VPC_ECO_SPEF_DIR)/SS.spef fast $::env(VPC_ECO_SPEF_DIR)/FF.spef]
-foreach file [concat $::env(VPC_ECO_ODB) [dict values $spef_files]] {
+set spef_files [dict create slow $::env(VPC_REPAIR_SPEF_DIR)/SS.spef fast $::env(VPC_REPAIR_SPEF_DIR)/FF.spef]
+foreach file [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]] {
   if {![file readable $file]} {
-    puts "eco: FAIL, cannot read $file"
+    puts "repair: FAIL, cannot read $file"
     exit 1
   }
 }
 
-read_db $::env(VPC_ECO_ODB)
+read_db $::env(VPC_REPAIR_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(VPC_SDC)
@@ -49,21 +49,21 @@ foreach corner $::env(CORNERS) {
 
 set block [ord::get_db_block]
 
-proc eco_report {tag} {
+proc repair_report {tag} {
   foreach corner $::env(CORNERS) {
-    puts [format "eco %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps  hold WNS %7.1f ps TNS %9.1f ps" $tag $corner \
+    puts [format "repair %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps  hold WNS %7.1f ps TNS %9.1f ps" $tag $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
   }
-  puts "eco $tag slew and load violators:"
+  puts "repair $tag slew and load violators:"
   report_check_types -max_slew -max_capacitance -violators
 }
 
-eco_report before
+repair_report before
 
 # Record every instance's cell and place, and every signal net's pins, to find what
 # the round changed
-proc eco_net_pins {net} {
+proc repair_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -84,10 +84,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set start_pins([$net getName]) [eco_net_pins $net]
+  set start_pins([$net getName]) [repair_net_pins $net]
 }
 
-set dry [expr {[info exists ::env(VPC_ECO_DRY)] && $::env(VPC_ECO_DRY) eq "1"}]
+set dry [expr {[info exists ::env(VPC_REPAIR_DRY)] && $::env(VPC_REPAIR_DRY) eq "1"}]
 
 # The incremental global router follows every change from here on
 remove_fillers
@@ -97,9 +97,9 @@ if {!$dry} {
 
 # 1. Slew and load, 2. setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(VPC_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(VPC_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-eco_report repair
+repair_timing -setup -setup_margin $::env(VPC_REPAIR_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(VPC_REPAIR_HOLD_MARGIN) -skip_buffer_removal -verbose
+repair_report repair
 
 # 3. Legalize only what the round added or resized
 set locked {}
@@ -149,16 +149,16 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![info exists start_pins($name)] || $start_pins($name) ne [eco_net_pins $net]} {
+  if {![info exists start_pins($name)] || $start_pins($name) ne [repair_net_pins $net]} {
     dict set touched $name $net
     incr rewired
   }
 }
-puts "eco: $added cells added, $resized resized, $moved moved, $rewired other nets rewired; [dict size $touched] nets to reroute"
+puts "repair: $added cells added, $resized resized, $moved moved, $rewired other nets rewired; [dict size $touched] nets to reroute"
 
 # A dry run stops here, before any routing, and writes nothing
 if {$dry} {
-  puts "eco: dry run, stopped before routing"
+  puts "repair: dry run, stopped before routing"
   exit 0
 }
 
@@ -176,7 +176,7 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 detailed_route {*}$route_args
 if {![design_is_routed]} {
-  puts "eco: FAIL, nets are left unrouted"
+  puts "repair: FAIL, nets are left unrouted"
   exit 1
 }
 
@@ -186,4 +186,4 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "eco: done"
+puts "repair: done"

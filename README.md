@@ -95,9 +95,9 @@ Open items:
   connection and clocking in shift mode, not their timing, which is left to
   static timing in the `shift` mode.
 - Run F1 missed setup by 33.7 ps, hold by 2.6 ps and the slew limit on 110
-  pins; run F2, with the repair margins, meets all three (F2P). `make eco`
-  (flow/lib/eco.tcl) is a scripted round for such misses on the routed
-  database; its dry run on F1 (`make eco-dry`, without routing) reached
+  pins; run F2, with the repair margins, meets all three (F2P). `make repair`
+  (flow/lib/repair.tcl) is a scripted round for such misses on the routed
+  database; its dry run on F1 (then `make eco-dry`, now `make repair-dry`, without routing) reached
   +17.0 ps of setup and +5.0 ps of hold at FF (estimates on the changed
   nets) with 79 cells added, but no round has been routed or signed off
   (runs/r09_signoff_record.rst).
@@ -137,7 +137,7 @@ Open items:
 | `make signoff` | Rebuilds the level to GDS, then the flow's routed timing, the sign-off command and every own check (hours; not in CI) |
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
-| `make eco`, `make eco-dry`, `make eco-signoff` | The scripted ECO round on the routed database into the variant `lanes2_eco` (hours: it routes), the same round stopped before routing, and the sign-off command on its result |
+| `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets), the same round stopped before routing, and the sign-off command on its result; `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
