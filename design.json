@@ -47,7 +47,8 @@
       "+test=cfg_reset",
       "+test=config",
       "+test=powerup",
-      "+test=arith"
+      "+test=arith",
+      "+test=status_poll"
     ]
   },
   "spec": "doc/specification.rst",

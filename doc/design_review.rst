@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it by hand. Each finding
 below shows a case that fails in the plan as it stood, and the fix now in the
 specification. R1 to R10 come from the first review; R11 to R16 from a second
-reading of the plan after the trial netlist was started. The last column
+reading of the plan after the trial netlist was started. R17 was found after
+RTL freeze and changed the register crossing. The last column
 names the bench run (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -149,3 +150,14 @@ names the bench run (``+test=NAME``) or the layout run that covers the case.
      - The credit count resets to 32, setup's buffer depth, and setup
        returns a credit only for a primitive it has received.
      - ``core_reset`` and ``backpressure``: 32 outstanding after reset.
+   * - R17
+     - A driver polls STATUS or a counter while the vertex port streams. Each
+       core-register read made the core take the whole register set, so
+       ``vtx_ready`` fell for about 16 core cycles a read, and a poll every
+       64 cycles would cost the port a quarter of its vertex rate.
+     - Medium
+     - A core-register read fetches the status through its own four-phase
+       handshake. The core copies all 192 status bits in one core cycle
+       without waiting for the transform to empty, and the set handshake no
+       longer copies the status, so ``vtx_ready`` is not affected.
+     - ``status_poll``: core-register reads while the vertex port streams.

@@ -248,12 +248,15 @@ whole register set, so when ``reg_ack`` rises the new value applies to every
 vertex that enters the transform afterwards. A write that arrives while the
 core is in reset waits until the core has left reset and taken the set. A read of a settings register
 returns the configuration side's value at once. A read of a core register
-(STATUS and the counters) returns a copy that the core takes through the
-same handshake, or zero while the core is in reset. Such a read makes the
-core take the register set again, so ``vtx_ready`` falls for the time the
-transform takes to empty, as for a write. Writes to read-only and unmapped
-addresses are acknowledged and ignored, and reads of them return zero. Neither
-starts a handshake, so neither disturbs the core.
+(STATUS and the counters) fetches a copy of the core status through a
+handshake of its own. The core copies all six words in one core cycle while
+traffic goes on, so the read leaves the register set alone and ``vtx_ready``
+is not affected. ``reg_ack`` is high in the eighth ``cfg_clk`` cycle in which
+``reg_req`` is high (the first cycle counts as one), or up to two cycles later
+when a synchronizer resolves late. A read made while the core is in reset
+returns zero. Writes to read-only and unmapped addresses are acknowledged and
+ignored, and reads of them return zero. Neither starts a handshake, so neither
+disturbs the core.
 
 Register map
 ~~~~~~~~~~~~
@@ -367,8 +370,13 @@ Register write during traffic                       ``vtx_ready`` falls until ev
                                                     transformed with one whole set
 CULL_CTRL write during traffic                      Each primitive uses the value that held when it
                                                     issued
-Read of a core register during traffic              The counters are copied in one core cycle; the
-                                                    order against traffic in flight is free
+Read of a core register during traffic              The core copies the six status words in one core
+                                                    cycle and ``vtx_ready`` stays high. The order of
+                                                    the copy against traffic in flight is free, but
+                                                    the six words always come from one core cycle
+Read of a core register while the core takes a      The read does not wait for the set. Each has its
+register set after a reset                          own handshake and holding register, and the set
+                                                    is taken as usual
 Two setup credits and two culled primitives in one  All four credits are counted
 cycle
 ==================================================  ================================================

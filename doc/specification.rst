@@ -43,7 +43,8 @@ Clip queue          ``vpc_clip_queue``      One ``fakeregfile_64x64`` whose word
                                             clip-bound primitives of one issue cycle, a bypass when
                                             empty, two-beat serializer
 Registers           ``vpc_regs``            Configuration registers and register port in ``cfg_clk``
-Crossing            ``vpc_cfg_cdc``         Core shadow copy, four-phase handshake, reset exchange
+Crossing            ``vpc_cfg_cdc``         Core shadow copy, status copy, two four-phase handshakes,
+                                            reset exchange
 Wrappers            ``vpc_rf_128x64``,      The only places where SRAMs, ICG cells and synchronizers are
                     ``vpc_rf_64x64``,       instantiated
                     ``vpc_rf_32x46``,
@@ -277,8 +278,9 @@ its acknowledge once it has taken the copy, and each side lowers its signal
 after seeing the other's. A four-phase handshake carries no toggle state, so a
 reset cannot be taken for an acknowledgement as a changed toggle can. The
 configuration side drives its request low in reset and, once its reset ends,
-waits eight ``cfg_clk`` cycles before it starts the next handshake, so that a
-core that saw the old request has lowered its acknowledge. The core's
+waits eight ``cfg_clk`` cycles before it starts the next handshake of either
+kind (below), so that a core that saw the old request has lowered its
+acknowledge. The core's
 acknowledge is not cleared by a core reset. It falls only when the core sees
 the request low, and a core in reset takes no copy. Clearing it at reset
 would let the configuration side finish a handshake early and take a later
@@ -298,15 +300,34 @@ Each domain passes its reset state to the other:
   seen there, and the configuration side publishes the set whenever it sees
   the level and no handshake is open.
 - The core's in-reset level also crosses, so that a read of a core register
-  returns zero while the core is in reset.
+  made while the core is in reset returns zero without a fetch.
 - A handshake reports completion to the register port only if it started
   after the request that waits on it, so a write is acknowledged only by a
   handshake that carried it.
 - After its own reset the configuration side publishes the whole set.
 
-Core status (STATUS and the counters) is copied into a holding register each
-time the core takes a set, and a read of a core register starts such a
-handshake.
+A read of a core register (STATUS and the counters) fetches the core status
+through a second four-phase handshake (``status_req`` and ``status_ack``, each
+through a two-stage synchronizer), so polling the status never stops the
+vertex port. The core copies all 192 bits of the status into the holding
+register in the first core cycle in which it sees ``status_req``, without
+waiting for the transform to empty, and raises ``status_ack`` in the same
+cycle. The configuration side lowers ``status_req`` once it sees the
+acknowledge and captures the word on the next ``cfg_clk`` edge. The holding
+register is then at least two ``cfg_clk`` periods old, and it cannot change
+again before the core has seen ``status_req`` fall and rise, so the capture
+never meets a write. The read is acknowledged without waiting for the
+acknowledge to fall, and the next fetch starts only once it has.
+
+Neither the fetch acknowledge nor the copy depends on the core reset, so a
+fetch always completes. A copy taken while the core is in reset is zero, which
+covers a reset that starts after the configuration side has checked the
+in-reset level. The two handshakes use their own request, acknowledge and
+holding registers, so a fetch can run while the core takes a set (after a
+reset of either side) and neither disturbs the other. A configuration reset
+drops ``status_req`` and is followed by the same eight-cycle wait. The
+latency of the read is given in the interface document (Blackfish-VPC
+interface, section Register port).
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -46,6 +46,8 @@ module vpc #(
   logic [4:0]                    cfg_cull_ctrl;
   logic                          publish;
   logic                          publish_done;
+  logic                          fetch;
+  logic                          fetch_done;
   logic                          core_in_reset;
   logic [191:0]                  core_status_hold;
 
@@ -161,6 +163,8 @@ module vpc #(
     .cfg_cull_ctrl    (cfg_cull_ctrl),
     .publish          (publish),
     .publish_done     (publish_done),
+    .fetch            (fetch),
+    .fetch_done       (fetch_done),
     .core_in_reset    (core_in_reset),
     .core_status_hold (core_status_hold)
   );
@@ -177,6 +181,8 @@ module vpc #(
     .cfg_cull_ctrl    (cfg_cull_ctrl),
     .publish          (publish),
     .publish_done     (publish_done),
+    .fetch            (fetch),
+    .fetch_done       (fetch_done),
     .core_in_reset    (core_in_reset),
     .core_status_hold (core_status_hold),
     .clk              (clk),

@@ -12,6 +12,8 @@ module vpc_cfg_cdc (
   input  logic [4:0]   cfg_cull_ctrl,
   input  logic         publish,
   output logic         publish_done,
+  input  logic         fetch,
+  output logic         fetch_done,
   output logic         core_in_reset,
   output logic [191:0] core_status_hold,
   input  logic         clk,
@@ -31,11 +33,11 @@ module vpc_cfg_cdc (
 
   localparam int SET_WIDTH = 181;
 
-  // A configuration reset can drop req while the core is still acting on it, and
-  // the core may then take a copy and raise ack for a few core cycles. The first
-  // handshake after the reset therefore starts no earlier than this many cycles
-  // after it, which covers a core clock period of up to 1.25 configuration
-  // clock periods.
+  // A configuration reset can drop req or status_req while the core is still
+  // acting on it, and the core may then take a copy and raise its ack for a few
+  // core cycles. The first handshake of either kind after the reset therefore
+  // starts no earlier than this many cycles after it, which covers a core clock
+  // period of up to 1.25 configuration clock periods.
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
   logic                 req;
@@ -53,6 +55,12 @@ module vpc_cfg_cdc (
   logic                 ack;
   logic                 in_reset;
   logic                 take;
+  logic                 status_req;
+  logic                 status_ack;
+  logic                 status_req_sync;
+  logic                 status_ack_sync;
+  logic                 fetch_pending;
+  logic                 fetch_start;
 
   // Synchronize the core levels
   vpc_sync u_ack_sync (
@@ -71,6 +79,12 @@ module vpc_cfg_cdc (
     .clk (cfg_clk),
     .d   (in_reset),
     .q   (core_in_reset)
+  );
+
+  vpc_sync u_status_ack_sync (
+    .clk (cfg_clk),
+    .d   (status_ack),
+    .q   (status_ack_sync)
   );
 
   // Decide when a handshake starts
@@ -154,11 +168,55 @@ module vpc_cfg_cdc (
     in_reset <= rst;
   end
 
-  // Copy the set and the core status
+  // Copy the set
   always_ff @(posedge clk) begin
     if (take) begin
       {cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
-      core_status_hold <= core_status;
+    end
+  end
+
+  // Run the configuration side of the status fetch
+  // The fetch has its own request and acknowledge, so it never waits for the set
+  // handshake and never holds vertices. fetch_done rises as status_req falls, and
+  // the next fetch waits for status_ack_sync to fall first.
+  assign fetch_start = !status_req && !status_ack_sync && (settle_count == '0) && (fetch || fetch_pending);
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      status_req    <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_done    <= 1'b0;
+    end else begin
+      fetch_done <= 1'b0;
+      if (fetch) begin
+        fetch_pending <= 1'b1;
+      end
+      if (fetch_start) begin
+        status_req    <= 1'b1;
+        fetch_pending <= 1'b0;
+      end else if (status_req && status_ack_sync) begin
+        status_req <= 1'b0;
+        fetch_done <= 1'b1;
+      end
+    end
+  end
+
+  vpc_sync u_status_req_sync (
+    .clk (clk),
+    .d   (status_req),
+    .q   (status_req_sync)
+  );
+
+  // Copy the core status in the first cycle of a fetch
+  // Neither status_ack nor the copy depends on the core reset, so a fetch always
+  // completes, and a copy taken in reset is zero.
+  always_ff @(posedge clk) begin
+    status_ack <= status_req_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_req_sync && !status_ack) begin
+      core_status_hold <= rst ? '0 : core_status;
     end
   end
 

@@ -92,10 +92,13 @@ module vpc_recip (
 
   rows_t       chord_rows;
 
-  logic [40:0] s1_chord [4];
-  logic [22:0] s1_fraction;
-  logic [7:0]  s1_exponent;
-  logic        s1_zero;
+  logic [30:0]  s1_chord0;
+  logic [25:5]  s1_chord1;
+  logic [38:0]  s1_chord2;
+  logic [33:11] s1_chord3;
+  logic [22:0]  s1_fraction;
+  logic [7:0]   s1_exponent;
+  logic         s1_zero;
 
   logic [40:0] chord;
   logic [24:0] s2_estimate;
@@ -106,7 +109,7 @@ module vpc_recip (
   logic [23:0] significand;
   rows_t       error_rows;
   logic [31:0] s3_error_sum;
-  logic [31:0] s3_error_carry;
+  logic [31:8] s3_error_carry;
   logic [24:0] s3_estimate;
   logic [7:0]  s3_exponent;
   logic        s3_zero;
@@ -118,16 +121,17 @@ module vpc_recip (
   logic        s4_zero;
 
   rows_t       refine_rows;
-  row_t        s5_refine_sum;
-  row_t        s5_refine_carry;
+  logic [49:3] s5_refine_sum;
+  logic [49:3] s5_refine_carry;
   logic [7:0]  s5_exponent;
   logic        s5_zero;
 
-  row_t        refine;
+  logic [49:3] refine;
   logic [24:0] refined;
   logic [8:0]  exponent_low;
   logic [8:0]  exponent_high;
   logic [8:0]  result_exponent;
+  logic [30:0] s6_recip;
 
   // Reduce the chord, error and refine rows with 3:2 counters
   for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
@@ -178,18 +182,22 @@ module vpc_recip (
   assign tree_input[0] = chord_rows;
 
   // Keep four rows, so the table lookup and the counters fit one cycle
+  // Only the bits below are registered, and the others are added as constants.
+  // Every chord entry has bit 39 set and bit 40 clear (the segment starts lie
+  // between 2^23 and 2^24), and the slope rows with their carries end below bit
+  // 34, so row 2 holds a constant 1 at bit 39 and the other bits are always 0.
   always_ff @(posedge stage_clk[1]) begin
-    s1_chord[0]    <= tree_output[0][0][40:0];
-    s1_chord[1]    <= tree_output[0][1][40:0];
-    s1_chord[2]    <= tree_output[0][2][40:0];
-    s1_chord[3]    <= tree_output[0][3][40:0];
+    s1_chord0      <= tree_output[0][0][30:0];
+    s1_chord1      <= tree_output[0][1][25:5];
+    s1_chord2      <= tree_output[0][2][38:0];
+    s1_chord3      <= tree_output[0][3][33:11];
     s1_fraction    <= w[22:0];
     s1_exponent    <= w[30:23];
     s1_zero        <= bad;
   end
 
   // Add the chord rows
-  assign chord = s1_chord[0] + s1_chord[1] + s1_chord[2] + s1_chord[3];
+  assign chord = 41'(s1_chord0) + {15'd0, s1_chord1, 5'd0} + {2'b01, s1_chord2} + {7'd0, s1_chord3, 11'd0};
 
   always_ff @(posedge stage_clk[2]) begin
     s2_estimate <= chord[40:16];
@@ -210,9 +218,10 @@ module vpc_recip (
 
   assign tree_input[1] = error_rows;
 
+  // Drop the carry row's low byte, which the seven counter levels leave zero
   always_ff @(posedge stage_clk[3]) begin
     s3_error_sum   <= tree_output[1][0][31:0];
-    s3_error_carry <= tree_output[1][1][31:0];
+    s3_error_carry <= tree_output[1][1][31:8];
     s3_estimate    <= s2_estimate;
     s3_exponent    <= s2_exponent;
     s3_zero        <= s2_zero;
@@ -221,7 +230,7 @@ module vpc_recip (
   // Take the Newton correction from the error
   // The product lies within 2^31 of 2^47 for every fraction, so its low 32 bits
   // give 2^47 minus the product exactly, and the correction fits 10 signed bits.
-  assign error = 32'd0 - (s3_error_sum + s3_error_carry);
+  assign error = 32'd0 - (s3_error_sum + {s3_error_carry, 8'd0});
 
   always_ff @(posedge stage_clk[4]) begin
     s4_correction <= error[31:22];
@@ -246,9 +255,10 @@ module vpc_recip (
 
   assign tree_input[2] = refine_rows;
 
+  // Drop the three low bits, which are 0 in the carry row and so never reach the result
   always_ff @(posedge stage_clk[5]) begin
-    s5_refine_sum   <= tree_output[2][0];
-    s5_refine_carry <= tree_output[2][1];
+    s5_refine_sum   <= tree_output[2][0][49:3];
+    s5_refine_carry <= tree_output[2][1][49:3];
     s5_exponent     <= s4_exponent;
     s5_zero         <= s4_zero;
   end
@@ -261,12 +271,15 @@ module vpc_recip (
   assign exponent_high   = 9'd254 - {1'b0, s5_exponent};
   assign result_exponent = refined[24] ? exponent_high : exponent_low;
 
+  // Register the result below its sign bit, which is always 0
   always_ff @(posedge stage_clk[6]) begin
     if (s5_zero || result_exponent[8] || (result_exponent == 9'd0)) begin
-      recip <= 32'd0;
+      s6_recip <= 31'd0;
     end else begin
-      recip <= {1'b0, result_exponent[7:0], refined[22:0]};
+      s6_recip <= {result_exponent[7:0], refined[22:0]};
     end
   end
+
+  assign recip = {1'b0, s6_recip};
 
 endmodule

@@ -18,15 +18,18 @@ module vpc_regs (
   output logic [4:0]   cfg_cull_ctrl,
   output logic         publish,
   input  logic         publish_done,
+  output logic         fetch,
+  input  logic         fetch_done,
   input  logic         core_in_reset,
   input  logic [191:0] core_status_hold
 );
 
   localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    FETCH,
     ACK,
     GAP
   } state_t;
@@ -39,6 +42,7 @@ module vpc_regs (
   logic        settings_hit;
   logic        core_hit;
   logic        needs_publish;
+  logic        needs_fetch;
   logic        write_settings;
   logic [31:0] settings_word;
   logic [31:0] core_word;
@@ -56,7 +60,8 @@ module vpc_regs (
   assign core_hit = (word_q[13:4] == '0) && word_q[3] && (word_q[2:0] <= 3'd5);
 
   // Find the requests that need a handshake
-  assign needs_publish = write_q ? settings_hit : (core_hit && !core_in_reset);
+  assign needs_publish = write_q && settings_hit;
+  assign needs_fetch = !write_q && core_hit && !core_in_reset;
   assign write_settings = (state == IDLE) && req_q && write_q && settings_hit;
 
   // Select a settings word
@@ -96,14 +101,19 @@ module vpc_regs (
       state   <= GAP;
       reg_ack <= 1'b0;
       publish <= 1'b0;
+      fetch   <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       publish <= 1'b0;
+      fetch   <= 1'b0;
       case (state)
         IDLE: begin
           if (req_q && needs_publish) begin
             publish <= 1'b1;
             state   <= WAIT;
+          end else if (req_q && needs_fetch) begin
+            fetch <= 1'b1;
+            state <= FETCH;
           end else if (req_q) begin
             reg_ack <= 1'b1;
             state   <= ACK;
@@ -111,6 +121,12 @@ module vpc_regs (
         end
         WAIT: begin
           if (publish_done) begin
+            reg_ack <= 1'b1;
+            state   <= ACK;
+          end
+        end
+        FETCH: begin
+          if (fetch_done) begin
             reg_ack <= 1'b1;
             state   <= ACK;
           end
@@ -126,13 +142,14 @@ module vpc_regs (
   end
 
   // Capture the read data
-  // The core word is captured only on the edge that ends publish_done. The next
-  // handshake can start on that edge at the earliest, so core_status_hold is
-  // still steady.
+  // The core word is captured only on the edge that ends fetch_done. The core
+  // wrote core_status_hold on the edge that raised the acknowledge behind
+  // fetch_done, and writes it again only after the next fetch starts, so the
+  // hold register is steady here.
   always_ff @(posedge cfg_clk) begin
     if (state == IDLE) begin
       reg_rdata <= settings_hit ? settings_word : '0;
-    end else if (state == WAIT && publish_done) begin
+    end else if (state == FETCH && fetch_done) begin
       reg_rdata <= core_word;
     end
   end

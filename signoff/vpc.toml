@@ -3,8 +3,8 @@ include = ["signoff/vpc.limits.toml", "signoff/vpc.power.toml"]
 design = "design.json"
 patience = 4
 
-# The flow variant whose layout is judged: lanes2 from make finish, lanes2_eco from
-# make eco. Synthesis is the same for both.
+# The flow variant whose layout is judged: lanes2 from make finish, lanes2_repair
+# from make repair. Synthesis is the same for both.
 [vars]
 variant = "lanes2"
 
@@ -104,10 +104,15 @@ from = ["u_cfg_cdc.holding_set"]
 reason = "held register set, loaded in cfg_clk before req rises and copied in clk only on take, which follows the synchronized req"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.status_ack", "u_cfg_cdc.status_req"]
+reason = "four-phase handshake of the status fetch: status_req into the core and status_ack back, each through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.core_status_hold"]
 to = ["u_regs.reg_rdata"]
-reason = "core status held in clk on take and read in cfg_clk only on the edge that ends publish_done, which follows the synchronized ack"
+reason = "core status held in clk in the first core cycle of a fetch and read in cfg_clk only on the edge that ends fetch_done, which follows the synchronized status_ack"
 
 # Registers are 32-bit words, so the byte address bits are not decoded
 [[allow]]

@@ -22,6 +22,8 @@ module vpc_tb;
   localparam int CREDIT_HOLD_CYCLES = 100;
   localparam int BURST_DELAY = 24;
   localparam int QUIET_ACK_LIMIT = 6;
+  // A core-register read is acknowledged in its eighth cfg_clk cycle, or two later after a slow synchronizer
+  localparam int CORE_READ_ACK_LIMIT = 9;
   localparam int QUIET_WATCH = 16;
   localparam int CLEAR_MARGIN = 8;
 
@@ -29,6 +31,18 @@ module vpc_tb;
   // issue stage, two entries each
   localparam int ENTRIES_BEFORE_ISSUE = 70;
   localparam int ARITH_SETS = 6;
+
+  // Bounds of a counter copy from the ports. A primitive counted as it leaves its lane shows at the setup port
+  // after the pack register and the east port register. The copy follows the reg_req port register and the
+  // two-stage request synchronizer, and the holding register is at least two cfg_clk periods old when reg_rdata
+  // is loaded, one period before the edge that samples reg_ack.
+  localparam int LANE_TO_PORT = 2;
+  localparam int REQUEST_SYNC_EDGES = 2;
+  localparam real COPY_AGE_CFG_PERIODS = 3.0;
+  localparam int POLL_GAPS = 3;
+  localparam int POLL_READS_MIN = 12;
+  localparam int POLL_OPEN_MIN = 8;
+  localparam int WORKLOAD_ROUNDS = 2;
 
   // Register addresses
   localparam logic [15:0] ADDR_VP_SCALE_X = 16'h0000;
@@ -271,6 +285,8 @@ module vpc_tb;
   bit          request_started_in_reset [MAX_REQUESTS];
   longint      request_offer_cfg [MAX_REQUESTS];
   longint      request_ack_cfg [MAX_REQUESTS];
+  longint      request_offer_cycle [MAX_REQUESTS];
+  longint      request_ack_cycle [MAX_REQUESTS];
   longint      cfg_cycle = 0;
   int          requests_posted = 0;
   int          request_next = 0;
@@ -421,14 +437,14 @@ module vpc_tb;
   endfunction
 
   // Run clk at the period given by +period_ns
+  real clk_period_ns = 0.888;
+
   initial begin
-    real period_ns;
     real half_ns;
-    period_ns = 0.888;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      $display("[bench] clk period %0.3f ns", period_ns);
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("[bench] clk period %0.3f ns", clk_period_ns);
     end
-    half_ns = period_ns / 2.0;
+    half_ns = clk_period_ns / 2.0;
     forever begin
       #(half_ns) clk = ~clk;
     end
@@ -1191,6 +1207,7 @@ module vpc_tb;
         request_rdata[id] = reg_rdata;
         request_ack_cfg[id] = cfg_cycle;
         request_ack_vertices[id] = vertices_sent;
+        request_ack_cycle[id] = cycle;
         request_current = -1;
         if (request_write[id] && request_started_in_reset[id] && core_window) begin
           error($sformatf("write of %04h made while the core was in reset was acknowledged before the core left reset",
@@ -1213,6 +1230,7 @@ module vpc_tb;
       request_current = id;
       request_start_vertices[id] = vertices_sent;
       request_offer_cfg[id] = cfg_cycle;
+      request_offer_cycle[id] = cycle;
       request_started_in_reset[id] = core_window && core_window_age >= 4;
       reg_req <= 1'b1;
       reg_write <= request_write[id];
@@ -1227,6 +1245,26 @@ module vpc_tb;
   int  poll_last [5];
   int  poll_reads = 0;
   bit  poll_running = 1'b0;
+
+  // Status polls under the workload, with counts of setup, clip, reject and cull entries older than each tag
+  int  kind_before [4][MAX_PRIMS + 1];
+  bit  status_polling = 1'b0;
+  bit  status_poll_active = 1'b0;
+  int  status_reads = 0;
+  int  status_reads_streaming = 0;
+  int  status_reads_open = 0;
+  int  status_latency_max = 0;
+  int  status_last [6];
+  int  status_margin_low [6];
+  int  status_margin_high [6];
+  int  setup_history [$];
+  int  clip_history [$];
+  int  sent_history [$];
+  longint history_base = 0;
+  bit  stall_watch = 1'b0;
+  int  stall_cycles = 0;
+  int  ready_low_cycles = 0;
+  int  ready_falls = 0;
 
   // Keep the test sequences in a class, because the simulator would otherwise inline every task at each
   // call and the build would take minutes
@@ -2321,14 +2359,23 @@ module vpc_tb;
     task core_read_in_traffic(logic [15:0] addr);
       int id;
       int falls;
+      int latency;
       wait_vertex_ready();
       falls = vtx_ready_falls;
       id = reg_post(1'b0, addr, 32'h0, 1'b0);
       reg_wait(id);
       wait_clk(4);
-      if (request_done[id] && vtx_ready_falls == falls) begin
-        error($sformatf("read of core register %04h in traffic left vtx_ready high, so the core took no register set",
+      if (!request_done[id]) begin
+        return;
+      end
+      latency = int'(request_ack_cfg[id] - request_offer_cfg[id]);
+      if (vtx_ready_falls != falls) begin
+        error($sformatf("vtx_ready fell during a read of core register %04h in traffic, which must take no register set",
                         addr));
+      end
+      if (latency > CORE_READ_ACK_LIMIT) begin
+        error($sformatf("read of core register %04h took %0d cfg_clk cycles, over %0d", addr, latency,
+                        CORE_READ_ACK_LIMIT));
       end
     endtask
 
@@ -2342,7 +2389,7 @@ module vpc_tb;
     endtask
 
     // Access each address that starts no handshake, a share of them in each case; a core register only by
-    // a write, because a read of one makes the core take a register set
+    // a write, because a read of one starts the status fetch, which core_read_in_traffic checks
     task traffic_accesses(int share);
       logic [15:0] addresses [$];
       int item;
@@ -2458,6 +2505,305 @@ module vpc_tb;
       end
     endtask
 
+    // Sort the primitives of the case by the counter each one adds to: setup, clip, reject or cull
+    function void classify_prims();
+      int next_setup;
+      int kind;
+      logic [4:0] outcode [3];
+      next_setup = 0;
+      for (int k = 0; k < 4; k++) begin
+        kind_before[k][0] = 0;
+      end
+      for (int t = 0; t < prim_total; t++) begin
+        for (int k = 0; k < 3; k++) begin
+          outcode[k] = result_outcode(vertex_out_mem[tag_position[t][k]][127:0]);
+        end
+        if (next_setup < setup_total && int'(setup_mem[next_setup][351:336]) == t) begin
+          kind = 0;
+          next_setup++;
+        end else if (tag_is_clip[t]) begin
+          kind = 1;
+        end else if ((outcode[0] & outcode[1] & outcode[2]) != 5'b0) begin
+          kind = 2;
+        end else begin
+          kind = 3;
+        end
+        for (int k = 0; k < 4; k++) begin
+          kind_before[k][t + 1] = kind_before[k][t] + (k == kind ? 1 : 0);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (kind_before[k][prim_total] != int'(counts_mem[k + 1])) begin
+          error($sformatf("case %s has %0d primitives for %s, but expect_counts.hex gives %0d", case_name,
+                          kind_before[k][prim_total], core_name(k + 2), counts_mem[k + 1]));
+        end
+      end
+    endfunction
+
+    function longint count_before(int register, int tag_limit);
+      if (register == 1) begin
+        return longint'(tag_limit);
+      end
+      return longint'(kind_before[register - 2][tag_limit]);
+    endfunction
+
+    // Find the tags that have all left their lanes, those below the newest primitive out at a port
+    function int tags_left(int setup_seen, int clip_seen);
+      int limit;
+      int tag;
+      limit = 0;
+      if (setup_seen > 0 && setup_seen <= setup_total) begin
+        limit = int'(setup_mem[setup_seen - 1][351:336]) + 1;
+      end
+      if (clip_seen > 0 && clip_seen <= clip_total) begin
+        tag = int'(clip_mem[clip_seen - 1][15:0]);
+        if (tag + 1 > limit) begin
+          limit = tag + 1;
+        end
+      end
+      return limit;
+    endfunction
+
+    // Find the first tag not yet counted: lanes leave in tag order, so no entry from the next survivor missing
+    // at the setup port on has been counted, nor any entry not yet taken on the index port
+    function int tags_counted_limit(int setup_seen, int sent);
+      int limit;
+      limit = prim_total;
+      if (setup_seen < setup_total) begin
+        limit = int'(setup_mem[setup_seen][351:336]);
+      end
+      return limit < sent ? limit : sent;
+    endfunction
+
+    // Give the fewest clk edges in any span of the given length
+    function longint edges_within(real span_ns);
+      return longint'($floor(span_ns / clk_period_ns));
+    endfunction
+
+    function int history_index(longint clock_edge);
+      if (clock_edge < history_base) begin
+        return 0;
+      end
+      return int'(clock_edge - history_base);
+    endfunction
+
+    // Record the port counts of each core cycle while polls run
+    task record_ports();
+      @(negedge clk);
+      history_base = cycle;
+      setup_history.delete();
+      clip_history.delete();
+      sent_history.delete();
+      while (status_poll_active) begin
+        setup_history.push_back(setup_received);
+        clip_history.push_back(clip_received);
+        sent_history.push_back(prims_sent);
+        @(negedge clk);
+      end
+    endtask
+
+    function void check_status_read(int id, int register, int low, int high);
+      longint value;
+      longint lower;
+      longint upper;
+      int latency;
+      value = longint'(request_rdata[id]);
+      latency = int'(request_ack_cfg[id] - request_offer_cfg[id]);
+      if (latency > status_latency_max) begin
+        status_latency_max = latency;
+      end
+      if (register == 0) begin
+        progress($sformatf("STATUS reads %08h, acknowledged after %0d cfg_clk cycles", value, latency));
+        if (value != 0) begin
+          error($sformatf("STATUS reads %08h under a conforming stream, expected 0", value));
+        end
+        return;
+      end
+      lower = longint'(count_base[register - 1]) + count_before(register, low);
+      upper = longint'(count_base[register - 1]) + count_before(register, high);
+      progress($sformatf("%s reads %0d, port bounds %0d to %0d, acknowledged after %0d cfg_clk cycles",
+                         core_name(register), value, lower, upper, latency));
+      if (value < longint'(status_last[register])) begin
+        error($sformatf("%s went down from %0d to %0d between reads", core_name(register), status_last[register],
+                        value));
+      end
+      status_last[register] = int'(value);
+      if (value < lower || value > upper) begin
+        error($sformatf("%s reads %0d, outside %0d to %0d from the ports (every tag below %0d out, none from %0d counted)",
+                        core_name(register), value, lower, upper, low, high));
+        return;
+      end
+
+      // Take margins only where the ports leave a range open
+      if (upper == lower) begin
+        return;
+      end
+      status_reads_open++;
+      if (int'(value - lower) < status_margin_low[register]) begin
+        status_margin_low[register] = int'(value - lower);
+      end
+      if (int'(upper - value) < status_margin_high[register]) begin
+        status_margin_high[register] = int'(upper - value);
+      end
+    endfunction
+
+    // Read STATUS and the counters in turn, each request a few cfg_clk cycles after the last acknowledge
+    task status_poll_reads();
+      int which;
+      int id;
+      int low;
+      int high;
+      longint first_edge;
+      longint last_edge;
+      which = 0;
+      while (status_polling) begin
+        id = reg_post(1'b0, 16'(ADDR_STATUS + 4 * which), 32'h0, 1'b0);
+        reg_wait(id);
+        if (!request_done[id]) begin
+          break;
+        end
+
+        // Look up the ports at the first edge the copy can follow and two edges past the last one it can be on
+        first_edge = request_offer_cycle[id] + edges_within(CFG_PERIOD_NS) + longint'(REQUEST_SYNC_EDGES);
+        last_edge = request_ack_cycle[id] - edges_within(COPY_AGE_CFG_PERIODS * CFG_PERIOD_NS) +
+                    longint'(LANE_TO_PORT);
+        while (cycle <= first_edge || cycle <= last_edge) begin
+          @(negedge clk);
+        end
+        low = tags_left(setup_history[history_index(first_edge)], clip_history[history_index(first_edge)]);
+        high = tags_counted_limit(setup_history[history_index(last_edge)], sent_history[history_index(last_edge)]);
+        check_status_read(id, which, low, high);
+        status_reads++;
+        if (request_start_vertices[id] > 0 && request_ack_vertices[id] < vertex_total) begin
+          status_reads_streaming++;
+        end
+        which = (which + 1) % 6;
+        repeat (status_reads % POLL_GAPS) @(negedge cfg_clk);
+      end
+      status_poll_active = 1'b0;
+    endtask
+
+    // Count the vertex port's stalls while vertices remain
+    task watch_vertex_stalls();
+      bit ready_before;
+      ready_before = vtx_ready;
+      while (stall_watch) begin
+        @(negedge clk);
+        if (traffic_on && vertices_sent < vertex_total) begin
+          if (vtx_valid && !vtx_ready) begin
+            stall_cycles++;
+          end
+          if (!vtx_ready) begin
+            ready_low_cycles++;
+          end
+          if (ready_before && !vtx_ready) begin
+            ready_falls++;
+          end
+        end
+        ready_before = vtx_ready;
+      end
+    endtask
+
+    // Run the workload case back to back without a reset, so that the counters carry on
+    task workload_pass(bit poll);
+      core_reset(8);
+      stall_cycles = 0;
+      ready_low_cycles = 0;
+      ready_falls = 0;
+      if (poll) begin
+        status_reads = 0;
+        status_reads_streaming = 0;
+        status_reads_open = 0;
+        status_latency_max = 0;
+        for (int r = 0; r < 6; r++) begin
+          status_last[r] = 0;
+          status_margin_low[r] = 32'h7FFF_FFFF;
+          status_margin_high[r] = 32'h7FFF_FFFF;
+        end
+      end
+      for (int round = 0; round < WORKLOAD_ROUNDS; round++) begin
+        load_case("workload", round > 0);
+        write_settings(0);
+        classify_prims();
+        stall_watch = 1'b1;
+        fork
+          watch_vertex_stalls();
+        join_none
+        if (poll) begin
+          status_polling = 1'b1;
+          status_poll_active = 1'b1;
+          fork
+            record_ports();
+            status_poll_reads();
+          join_none
+        end
+        start_traffic();
+        wait_case_done();
+        stall_watch = 1'b0;
+        status_polling = 1'b0;
+        while (status_poll_active) begin
+          @(negedge cfg_clk);
+        end
+        finish_case();
+      end
+      progress($sformatf("vtx_valid && !vtx_ready for %0d cycles, vtx_ready low for %0d cycles while vertices remained, %0d falls of vtx_ready",
+                         stall_cycles, ready_low_cycles, ready_falls));
+    endtask
+
+    // Core register reads under the sustained workload
+    task test_status_poll();
+      int quiet_stalls;
+      int low_worst;
+      int high_worst;
+      string margins;
+
+      set_pass("workload without polls");
+      workload_pass(1'b0);
+      quiet_stalls = stall_cycles;
+
+      set_pass("workload with status polls");
+      workload_pass(1'b1);
+      progress($sformatf("%0d core register reads, %0d of them while vertices streamed, %0d counter reads with a range open at the ports, acknowledged after at most %0d cfg_clk cycles",
+                         status_reads, status_reads_streaming, status_reads_open, status_latency_max));
+      margins = "";
+      low_worst = 32'h7FFF_FFFF;
+      high_worst = 32'h7FFF_FFFF;
+      for (int r = 1; r < 6; r++) begin
+        if (status_margin_low[r] == 32'h7FFF_FFFF) begin
+          margins = {margins, $sformatf(" %s none", core_name(r))};
+          continue;
+        end
+        margins = {margins, $sformatf(" %s %0d/%0d", core_name(r), status_margin_low[r], status_margin_high[r])};
+        if (status_margin_low[r] < low_worst) begin
+          low_worst = status_margin_low[r];
+        end
+        if (status_margin_high[r] < high_worst) begin
+          high_worst = status_margin_high[r];
+        end
+      end
+      progress($sformatf("least margin above the lower and below the upper port bound:%s; worst %0d and %0d",
+                         margins, low_worst, high_worst));
+      if (status_reads_streaming < POLL_READS_MIN) begin
+        error($sformatf("only %0d core register reads while the vertices streamed, fewer than %0d",
+                        status_reads_streaming, POLL_READS_MIN));
+      end
+      if (status_reads_open < POLL_OPEN_MIN) begin
+        error($sformatf("only %0d counter reads while the ports left a range open, fewer than %0d", status_reads_open,
+                        POLL_OPEN_MIN));
+      end
+
+      // Require the same stall count as without polls, because a core register read takes no register set
+      // and nothing else in the vertex path sees the register port
+      progress($sformatf("vtx_valid && !vtx_ready for %0d cycles with polls, %0d without", stall_cycles,
+                         quiet_stalls));
+      if (stall_cycles != quiet_stalls) begin
+        error($sformatf("status polls cost the vertex port %0d cycles (%0d against %0d without polls), %0.1f cycles a read over %0d reads while vertices streamed",
+                        stall_cycles - quiet_stalls, stall_cycles, quiet_stalls,
+                        status_reads_streaming > 0 ? real'(stall_cycles - quiet_stalls) / real'(status_reads_streaming) : 0.0,
+                        status_reads_streaming));
+      end
+    endtask
+
   endclass
 
   // Watchdog over the whole run
@@ -2505,6 +2851,7 @@ module vpc_tb;
         "cfg_reset": tests.test_cfg_reset();
         "config": tests.test_config();
         "arith": tests.test_arith();
+        "status_poll": tests.test_status_poll();
         default: error($sformatf("unknown test %s", test_name));
       endcase
     end
