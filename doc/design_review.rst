@@ -6,7 +6,8 @@ requirements and working concrete cases through it by hand. Each finding
 below shows a case that fails in the plan as it stood, and the fix now in the
 specification. R1 to R10 come from the first review; R11 to R16 from a second
 reading of the plan after the trial netlist was started. R17 was found after
-RTL freeze and changed the register crossing. The last column
+RTL freeze and changed the register crossing. R18 to R29 come from the
+review of the late change's plan, in the section Late change below. The last column
 names the bench run (``+test=NAME``) or the layout run that covers the case.
 
 .. list-table::
@@ -161,3 +162,152 @@ names the bench run (``+test=NAME``) or the layout run that covers the case.
        without waiting for the transform to empty, and the set handshake no
        longer copies the status, so ``vtx_ready`` is not affected.
      - ``status_poll``: core-register reads while the vertex port streams.
+
+Late change
+-----------
+
+The plan for the late change (the specification's section Late change:
+four-sample small-primitive test, and the interface's section Sample
+positions) was reviewed from the requirements and those two sections alone.
+Each finding was then settled against the frozen RTL and documents. Where a
+finding is not a fault of the design, the entry says why, and the plan now
+states what the review could not see. The runs in the last column belong to
+the ECO's bench patch and are not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Setup credits run out and a stage between issue and the test's second
+       stage holds a primitive, while a configuration reset's take loads the
+       lane copy on the fixed five-cycle delay. A primitive with
+       CULL_CTRL[4] from the old set is then tested with the reset positions
+       and culled.
+     - Low
+     - Not a fault. No stage after issue can hold: issue reserves each
+       primitive's setup credit or clip-queue word, and each lane moves its
+       valid bits every cycle with no stall input, so the delay is exact. The
+       plan now says so and ties the delay to the lane depth.
+     - ``sample_switch``: configuration resets with setup backpressure;
+       assertion that the lane copy equals the shadow seen at issue.
+   * - R19
+     - A configuration reset inside a handshake resets the holding register
+       under the core's take, or leaves the core's acknowledge high so that
+       the reset set is never taken. The core keeps CULL_CTRL[4] with torn
+       or stale positions.
+     - Low
+     - Not a fault. The holding register has no reset and loads only when a
+       handshake starts, and after the reset the configuration side waits
+       eight ``cfg_clk`` cycles and for the acknowledge to read low before it
+       publishes the reset set. The plan states that the 32 new holding bits
+       follow the same rule.
+     - ``sample_switch``: configuration resets at 20 phases;
+       ``sample_resets``.
+   * - R20
+     - A write or read in the first cycle after a configuration reset, a
+       write as a core reset ends, a core reset that ends during a
+       configuration reset, and a configuration reset during a pending
+       write have no stated outcome.
+     - Medium
+     - The interface's table gains a row for each. A write right after a
+       configuration reset rides the reset set's take, a read returns
+       0x88888888 with no handshake, an abandoned write is served again and
+       acknowledged once, and the ready outputs stay low until the reset set
+       is taken. The core's post-reset take is a publish by the configuration
+       side on the needs-copy level.
+     - ``sample_first_cycle``, ``sample_resets``, the four-state reset run.
+   * - R21
+     - The depth from the box registers to ``no_sample`` was a count. A
+       16-bit subtract and a zero test could reach 16 cells and miss setup
+       by about 10 ps.
+     - Medium
+     - The depth is now quoted from a quick synthesis of the second stage
+       alone (ASAP7 SS, no wires): 13 cells and +273 ps with the subtract,
+       against 12 cells and +261 ps for the frozen stage in the same script.
+       The plan takes the carry-free equality tests instead, 8 cells and
+       +435 ps.
+     - Axis test against the literal rule; ECO sign-off setup at SS.
+   * - R22
+     - The plan named no bench run, equivalence step, mutants, coverage or
+       ECO sign-off, and no case that can show a mixed CULL_CTRL and
+       SAMPLE_POS at the ports.
+     - Medium
+     - The specification section gains a verification subsection with the
+       runs, assertions, netlist runs, equivalence, mutants, coverage and the
+       ECO sign-off with its ``[frozen]`` table. A configuration reset with
+       CULL_CTRL[4] set is the case that shows a mixed set.
+     - The runs listed there.
+   * - R23
+     - The older primitive of a pair waits a cycle on the scoreboard while
+       the younger one issues, and a take falls between them, so the change
+       of positions is not once in tag order.
+     - Low
+     - Not a fault. An entry issues only together with or after every older
+       entry, and lane 0 carries the oldest. The plan now says so.
+     - ``sample_switch``: forced scoreboard misses in lane 0.
+   * - R24
+     - A single-sample driver written for the frozen design sets
+       CULL_CTRL[4] and never writes SAMPLE_POS. With a reset value of the
+       standard 4x pattern, a box of x and y in [120, 136] that covers pixel
+       (0, 0)'s center is culled.
+     - Low
+     - SAMPLE_POS resets to 0x88888888, which gives the pixel-center test,
+       so such software sees no change. A 4x driver must write its pattern
+       before it sets CULL_CTRL[4]. The integration notes need the same
+       note.
+     - ``sample_resets``: after a configuration reset, CULL_CTRL[4] only and
+       the [120, 136] box, which must be kept.
+   * - R25
+     - The rule for the new positions asked for the vertices and the index
+       transfer after ``reg_ack``, which few primitives in a mesh meet.
+     - Low
+     - The rule now asks only for the index transfer after ``reg_ack``,
+       because the take comes before ``reg_ack`` and issue after the index
+       transfer.
+     - ``sample_switch`` in a regular-mesh stream.
+   * - R26
+     - New clock leaves had no parent, the test's gated leaves might be full,
+       and the lane copy path ignored launch and capture skew and lane 1.
+     - Low
+     - The new ``clk`` leaves hang on the register block's ``clk_regs``
+       branch. Each test's six flops go two to a leaf onto its three
+       emptiest gated leaves (6 to 9 sinks in run F2). The 52 ps between
+       launch (373.8 ps) and capture (about 322 ps) is in the lane copy
+       estimate, and lane 1 is given. The ECO script reports the insertion
+       of existing sinks on changed branches.
+     - ECO sign-off at SS and FF in both modes; clock report with the
+       port-register skew.
+   * - R27
+     - Hold in shift mode, the new chain lengths and the crossing constraint
+       for the 32 new holding bits were not stated.
+     - Low
+     - Hold is repaired in the flow's mode with ``scan_en`` free, and
+       sign-off judges both modes. The chain lengths are given (chain 7 grows
+       from 465 to 529). The crossing is bounded by clock, not by bit, so the
+       new bits need no constraint of their own, which is not a fault.
+     - Sign-off hold in shift at FF; scan shift run; CI floorplan and scan
+       check on the ECO database.
+   * - R28
+     - A core reset ends with a write waiting, and two takes fall a few
+       cycles apart, so "takes are always more than 15 cycles apart" fails.
+     - Low
+     - Not a fault. Every take needs a full four-phase handshake and a core
+       reset does not clear the acknowledge, so two takes are at least about
+       22 core cycles apart whatever their cause. The plan gives this bound
+       and its reason.
+     - Assertion on take spacing; ``sample_resets``: core reset close to a
+       take.
+   * - R29
+     - "SAMPLE_POS to read data, over 2 ns" cannot hold for a path to the
+       output port, which has 1.5 ns of its 3.333 ns period outside.
+     - Low
+     - Not a fault. The path ends at the ``reg_rdata`` register inside
+       ``vpc_regs``, and the path from it to the port is unchanged. The plan
+       names the endpoint.
+     - ECO sign-off setup in ``cfg_clk``.

@@ -50,25 +50,25 @@ register block: twelve gates (NAND2, NOR2, INV, BUF, AND2, OR2, AOI22,
 OAI22, XOR2) and a tie cell a set, inputs tied low and outputs open, held
 do-not-touch. ``make check-floorplan`` holds each region to its unit (every
 unit cell inside and in the group, no other cell inside, free area at least
-the padding, a full set of spares), and its fault run shows each of these
-failing once.
+the padding, a full set of spares), and its fault run has a bad copy for
+each of the first three.
 
 Constraints
 -----------
 
-=============================  ============================================
-File                           Use
-=============================  ============================================
-constraints/vpc_common.sdc     Uncertainty, port drivers and loads, derates,
-                               bounds on the clock-domain crossings
-constraints/vpc_ports.sdc      Functional port budgets by interface
-constraints/vpc_scan_ports.sdc Scan port budgets at the functional period
-constraints/vpc_func.sdc       Sign-off's ``func`` mode, ``scan_en`` = 0
-constraints/vpc_shift.sdc      Sign-off's ``shift`` mode, ``scan_en`` = 1,
-                               both clocks at 10 ns
-constraints/vpc_flow.sdc       The flow's mode, functional clocks with
-                               ``scan_en`` left free
-=============================  ============================================
+===============================  ============================================
+File                             Use
+===============================  ============================================
+constraints/vpc_common.sdc       Uncertainty, port drivers and loads, derates,
+                                 bounds on the clock-domain crossings
+constraints/vpc_ports.sdc        Functional port budgets by interface
+constraints/vpc_scan_ports.sdc   Scan port budgets at the functional period
+constraints/vpc_func.sdc         Sign-off's ``func`` mode, ``scan_en`` = 0
+constraints/vpc_shift.sdc        Sign-off's ``shift`` mode, ``scan_en`` = 1,
+                                 both clocks at 10 ns
+constraints/vpc_flow.sdc         The flow's mode, functional clocks with
+                                 ``scan_en`` left free
+===============================  ============================================
 
 The flow times one mode in which ``scan_en`` is free, so that every chain
 link is repaired for hold along with the functional paths. Sign-off reads the

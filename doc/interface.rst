@@ -419,3 +419,125 @@ values, and when the reset ends the configuration side publishes the whole
 set to the core. The core takes it like any update (``vtx_ready`` falls until
 the transform is empty), and traffic goes on. The first request after the
 reset ends is served as usual.
+
+Sample positions
+----------------
+
+SAMPLE_POS (``0x001C``) holds the four 4x MSAA sample positions that the
+small-primitive test uses. With the late change it replaces the reserved
+entry of the register map, and CULL_CTRL[4] culls setup-bound primitives
+whose bounding box holds no sample position, in place of no pixel center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x001C``
+     - ``SAMPLE_POS``
+     - RW
+     - 0x88888888
+     - Four programmable sample positions, 4 bits per coordinate
+
+============  =====  =====  ===============================================
+Bits          Field  Reset  Description
+============  =====  =====  ===============================================
+``[3:0]``     X0     8      Sample 0, x offset in sixteenths of a pixel
+``[7:4]``     Y0     8      Sample 0, y offset
+``[11:8]``    X1     8      Sample 1, x offset
+``[15:12]``   Y1     8      Sample 1, y offset
+``[19:16]``   X2     8      Sample 2, x offset
+``[23:20]``   Y2     8      Sample 2, y offset
+``[27:24]``   X3     8      Sample 3, x offset
+``[31:28]``   Y3     8      Sample 3, y offset
+============  =====  =====  ===============================================
+
+All 32 bits are stored and read back as written. Offsets count from the
+pixel's low corner in the snapped coordinates of the setup output, so sample
+k of the pixel that covers x from 256n to 256n + 255 and y from 256m to
+256m + 255 lies at (256n + 16 Xk, 256m + 16 Yk). A primitive covers the
+sample when the sample lies in its bounding box, bounds included. A sample
+exactly on an edge of the box therefore keeps the primitive.
+
+The reset value puts all four samples at the pixel center, which gives the
+pixel-center test of the frozen design, so software that never writes
+SAMPLE_POS sees no change. For 4x rendering you must write the pattern that
+the rasterizer samples with, in the block's snapped coordinates, before you
+set CULL_CTRL[4]. The standard pattern (6, 2), (14, 6), (2, 10), (10, 14)
+is 0xEAA26E26 when y grows with the snapped y.
+
+Writes and reads
+~~~~~~~~~~~~~~~~
+
+SAMPLE_POS behaves as the other settings registers. A write is acknowledged
+once the core has taken the whole register set, and ``vtx_ready`` is low
+while the transform empties. A read returns the configuration side's value at
+once and starts no handshake.
+
+Every primitive is judged with the SAMPLE_POS and CULL_CTRL of one register
+set, the set that held when it issued. Issue is in tag order across the
+lanes. Seen at the ports, this means:
+
+- A primitive whose index transfer arrives after ``reg_ack`` of the write
+  uses the new positions.
+- A primitive that was sent to setup before ``reg_req`` of the write rose,
+  and every primitive older than it, uses the old positions.
+- Between the two, the primitives change from the old positions to the new
+  once, in tag order, and none uses part of each.
+
+Resets
+~~~~~~
+
+A configuration reset returns SAMPLE_POS to 0x88888888 and CULL_CTRL to 0,
+and publishes both with the rest of the set. A primitive in flight at that
+moment is judged entirely by the old set or entirely by the reset set, also
+when the reset falls inside a handshake. A core reset alone leaves
+SAMPLE_POS as written. The core takes the set again before it raises
+``vtx_ready`` and ``idx_ready``, so the first primitive after the reset uses
+the written positions.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+==================================================  ================================================
+Case                                                Outcome
+==================================================  ================================================
+SAMPLE_POS write during traffic                     ``vtx_ready`` falls until the transform is empty,
+                                                    and the new positions apply from one primitive
+                                                    on, in tag order, as above
+Configuration reset during traffic with CULL_CTRL   Each primitive uses the CULL_CTRL and SAMPLE_POS
+and SAMPLE_POS away from their reset values         of the old set, or those of the reset set, never
+                                                    one of each
+Configuration reset while a SAMPLE_POS write        The handshake is abandoned, ``reg_ack`` stays low
+waits for ``reg_ack``                               and SAMPLE_POS returns to 0x88888888. The core
+                                                    may already have taken the written value. The
+                                                    requester still holds ``reg_req``, so the write
+                                                    is served again after the reset, as in the next
+                                                    row, and acknowledged once
+SAMPLE_POS write offered in the first ``cfg_clk``   The write is served after one gap cycle. The
+cycle after a configuration reset ends              reset set is published eight cycles after the
+                                                    reset, so one take carries the reset values with
+                                                    the written SAMPLE_POS, and ``reg_ack`` follows
+                                                    it. A write that comes after that handshake has
+                                                    started gets a handshake of its own
+Read of SAMPLE_POS offered in the first             Returns 0x88888888 after one gap cycle, with no
+``cfg_clk`` cycle after a configuration reset ends  handshake
+SAMPLE_POS write waiting when a core reset ends,    If the write comes before the configuration side
+or offered in the first cycle after it              starts the post-reset publish, that take carries
+                                                    it. Otherwise it waits for that take and gets its
+                                                    own. ``reg_ack`` follows the take that carries
+                                                    the write, and ``vtx_ready`` and ``idx_ready``
+                                                    rise after the first take
+Core reset that ends while the configuration        The core takes no set until the configuration
+reset is asserted                                   side has left reset and published the reset set,
+                                                    so ``vtx_ready`` and ``idx_ready`` stay low until
+                                                    then. If the configuration reset began while a
+                                                    handshake was open, within about three core
+                                                    cycles of the end of the core reset, the core can
+                                                    take that handshake's whole set first. The order
+                                                    is free, and every primitive uses one whole set
+==================================================  ================================================

@@ -430,3 +430,277 @@ Register files              10%          Typical-only timing views
 Register-file input hold    50 ps        Macro view, every corner
 Port-register skew          30 ps        Port budgets count from the mean arrival
 ==========================  ===========  ==========================================
+
+Late change: four-sample small-primitive test
+---------------------------------------------
+
+After the late change, CULL_CTRL[4] culls a setup-bound primitive whose
+bounding box holds none of the four 4x MSAA sample positions of any pixel.
+The positions are programmable in SAMPLE_POS (Blackfish-VPC interface,
+section Sample positions). The test keeps its place in each lane and its two
+register stages, so the lane depth and the latency (24 cycles) do not change.
+The change is built as an ECO on the frozen database, with the outline, the
+pins, the SRAM placement and the limits of the frozen design.
+
+Sample rule
+~~~~~~~~~~~
+
+Pixel (n, m) covers the snapped positions 256n to 256n + 255 in x and 256m
+to 256m + 255 in y. Sample k (0 to 3) of every pixel lies at
+(256n + 16 SX\ :sub:`k`, 256m + 16 SY\ :sub:`k`), where SX\ :sub:`k` and
+SY\ :sub:`k` are the 4-bit offsets of SAMPLE_POS in sixteenths of a pixel.
+The box [min X, max X] x [min Y, max Y] holds sample k when a column
+256n + 16 SX\ :sub:`k` and a row 256m + 16 SY\ :sub:`k` both lie inside it,
+bounds included. The primitive is culled when CULL_CTRL[4] is set and the
+box holds none of the four samples.
+
+A sample exactly on an edge of the box is inside, so the primitive is kept.
+The pixel-center test treats a center on the edge the same way. The box test
+is only a safe early reject. Which primitive owns a sample on a shared edge
+is decided by the rasterizer's tie-break rule, which the box cannot see, and
+a vertex placed exactly on a sample can own it. Culling such a primitive
+could lose a covered sample, while keeping it costs one setup slot.
+
+With all four positions at (8, 8) (SAMPLE_POS = 0x88888888, the reset value)
+the rule gives exactly the results of the pixel-center test, so the block
+behaves as the frozen design until SAMPLE_POS is written.
+
+Arithmetic
+~~~~~~~~~~
+
+The test works on each axis alone and combines the axes per sample. For x,
+with a = min X and b = max X (signed 16.8, 24 bits) and s = SX\ :sub:`k`:
+
+=========================  =======  ============================================================
+Value                      Bits     Definition
+=========================  =======  ============================================================
+q\ :sub:`a`, q\ :sub:`b`   16       a >> 8 and b >> 8, arithmetic shift (pixel index)
+same                       1        q\ :sub:`b` = q\ :sub:`a`
+next                       1        q\ :sub:`b` = q\ :sub:`a` + 1, tested as
+                                    q\ :sub:`b` + ~q\ :sub:`a` = 0 modulo 2\ :sup:`16`
+                                    without a carry chain
+c\ :sub:`k`                1        a[7:0] > 16s (the first column of the sample lies in the
+                                    next pixel)
+e\ :sub:`k`                1        b[7:4] < s (the last column lies in the previous pixel)
+hold\ :sub:`k`             1        (not c\ :sub:`k` and not e\ :sub:`k`), or (not same and not
+                                    both c\ :sub:`k` and e\ :sub:`k`), or (not same and not next)
+=========================  =======  ============================================================
+
+With D = q\ :sub:`b` - q\ :sub:`a`, which is never negative because b >= a,
+hold\ :sub:`k` is D >= c\ :sub:`k` + e\ :sub:`k`. Only D = 0, D = 1 and
+D >= 2 need to be told apart, and the two equality tests do that without the
+16-bit subtract. A sum equal to a constant is found bitwise: bit i of
+q\ :sub:`b` xor ~q\ :sub:`a` must equal the OR of bit i - 1 of the two
+operands, and bit 0 must be 0.
+
+The same holds for y with SY\ :sub:`k`. The box holds sample k when both
+axes hold it, and ``no_sample`` is the NOR of the four samples. The result
+equals floor((b - 16s) / 256) >= floor((a - 16s + 255) / 256), which is
+how the reference model computes it. The test reads all of min[23:0] but
+only max[23:4]. The frozen netlist keeps max[23:7] alone, so three flops
+per axis and their bounding-box multiplexers come back in each lane.
+
+The first register stage (the bounding box) is unchanged. The second stage
+computes the equality tests, c\ :sub:`k`, e\ :sub:`k` and ``no_sample`` in
+place of the two 25-bit offsets and the 17-bit compares of the pixel-center
+test.
+
+Sample positions in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SAMPLE_POS is a settings register in ``vpc_regs`` and crosses with the rest
+of the register set. The holding register of ``vpc_cfg_cdc`` grows from 181
+to 213 bits, and the core shadow copy takes SAMPLE_POS in the same cycle as
+every other field, so the core never holds part of one set and part of
+another.
+
+A primitive takes CULL_CTRL at issue but reaches the second stage of the
+test five cycles later, so the lanes do not read the shadow copy directly.
+A lane copy of SAMPLE_POS is loaded from the shadow copy five cycles after
+each take, through a five-stage delay of the take strobe. A primitive that
+issues in cycle g reads the lane copy in cycle g + 5, which then holds what
+the shadow copy held in cycle g. Its CULL_CTRL and its sample positions
+therefore come from the set that held when it issued. This matters because
+a configuration reset publishes a set in which CULL_CTRL and SAMPLE_POS can
+both change.
+
+A fixed delay is exact because no stage after issue can hold a primitive.
+The issue stage is the only place that stalls. It reserves the setup credit
+or the clip-queue word of each primitive before it issues
+(``vpc_assembly``), and each lane moves its valid bits down one stage every
+cycle with no stall input (``vpc_cull_lane``). Both lanes have the same
+depth, and issue is in tag order across them, because an entry issues only
+when every older entry in the window issues in the same cycle or has issued
+before. The delay and the lane depth must therefore be changed together. A
+testbench assertion checks, for every primitive at the second stage, that
+the lane copy equals the shadow copy that the primitive saw at issue.
+
+The delay holds exactly one take at a time. Every take needs a full
+four-phase handshake: the core takes only while it sees the request high and
+its own acknowledge low, the acknowledge falls only after the core has seen
+the request fall, and the configuration side raises the request again only
+after it has seen the acknowledge fall. A core reset does not clear the
+acknowledge. Two takes are therefore at least five ``cfg_clk`` periods and
+four ``clk`` periods apart (about 20 ns, or 22 core cycles), whatever caused
+them, including a core reset that ends with a write waiting.
+
+A configuration reset in mid-handshake leaves the core with one whole set.
+The holding register has no reset and is loaded only when a handshake
+starts, which needs the previous one closed. The reset drives the request
+low, and a core that still sees it high can take only the steady holding
+register. After the reset ends, the configuration side waits eight
+``cfg_clk`` cycles and for the acknowledge to read low, then publishes the
+reset set. The 32 new holding bits follow the same rule.
+
+The delay stages have a synchronous core reset. The shadow and lane copies
+have no reset, as the other shadow fields. After every core reset the
+configuration side publishes the set again, because the core's needs-copy
+level is set, and the core raises ``vtx_ready`` and ``idx_ready`` only after
+that take. The first primitive after the reset issues several cycles after
+the take and reads the lane copy at least one cycle after it was loaded.
+
+SAMPLE_POS resets to 0x88888888, which keeps the pixel-center test for
+software written for the frozen design. A driver that sets CULL_CTRL[4]
+for 4x rendering must first write the pattern that the rasterizer samples
+with. Until then the test culls primitives that cover a sample but no pixel
+center, and covered samples are lost.
+
+Cells, placement and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are estimates. The test's share comes from the trial
+synthesis of the four-sample version (1,621 cells and 183.7 um2, against
+1,374 cells and 156.7 um2 for the pixel-center draft synthesized with the
+same script, 142.5 um2 for ``vpc_smallprim`` itself at that time), from a
+quick synthesis of the new second stage alone, and from run F2's routed
+database.
+
+==================================  ===========  ==========  ==============================
+Unit                                Net cells    New flops   Net area, with scan
+==================================  ===========  ==========  ==============================
+``vpc_smallprim``, each lane        about 250    6           about 27 um2
+``vpc_regs``                        about 130    32          about 25 um2
+``vpc_cfg_cdc``                     about 230    101         about 50 um2
+Repeaters, 32 nets to the lanes     about 130    0           about 13 um2
+Hold buffers, all new paths         50 to 150    0           3 to 9 um2
+==================================  ===========  ==========  ==============================
+
+The quick synthesis maps the second stage alone, between registers, with
+Yosys (``synth``, then ``abc`` at 888 ps) onto the ASAP7 LVT and SLVT
+Liberty at SS, and times it in OpenSTA with 27 ps of uncertainty, 5% late
+derate, ideal clocks and no wires. The pixel-center stage goes through the
+same script for comparison.
+
+=====================================  =====  ==========  ========
+Second stage                           Cells  Logic (ps)  Slack
+=====================================  =====  ==========  ========
+Pixel-center test (frozen)             12     522         +261 ps
+Four samples, 16-bit subtract          13     493         +273 ps
+Four samples, equality tests           8      337         +435 ps
+Lane copy to ``no_sample``             8      192         n/a
+=====================================  =====  ==========  ========
+
+The frozen test met +306.4 ps on the same path in run F2 with 10 cells, so
+the script is not optimistic here. The equality form is built. Its stage has
+511 gates against 261 for the pixel-center stage in the same script, which
+agrees with the 250 net cells above.
+
+In each lane the change replaces the second stage of the test (421 cells and
+42.8 um2 in run F2) by about 670 cells. The test then takes about 178 um2 of
+the 474.5 um2 region (21.8 um square) reserved for it, which was sized at
+1.45 times the pixel-center test's area at 46% utilization. The new
+second-stage cells are placed in the lane's region, beside the first stage.
+The register and crossing flops, the take delay and the lane copy are placed
+beside the register block in the south-west of the core, where run F2 left
+about 790 um2 of filler within 20 um of the block's center. All other cells
+keep their places.
+
+The 69 new ``clk`` flops (shadow, delay and lane copy) get five leaf buffers
+beside the register block, hung on the ``clk_regs`` branch that drives the
+CULL_CTRL shadow's leaf, because that leaf already holds 16 sinks, the
+tree's limit. The 64 new ``cfg_clk`` flops get four leaves of their own. In
+run F2 each test's gated clock has eight leaves of 6 to 17 sinks. The six
+new flops of each test go two to a leaf onto its three leaves with the
+fewest sinks (6 to 9), so no leaf passes 11. The ECO script reports the insertion delay
+of every existing sink on a changed branch before and after, and the clock
+report checks the register-port skew (30 ps).
+
+Every new path is on ``clk`` at 888 ps, or is a crossing, or is on
+``cfg_clk``. The crossings are bounded to one core period by clock in the
+common constraints, so the new holding bits need no constraint of their own.
+Slacks from run F2 are the flow's own at SS with 5% derate.
+
+==========================================  ===================================  ==========================
+Path                                        Depth                                Expected slack
+==========================================  ===================================  ==========================
+Bounding box registers to ``no_sample``     8 cells (quick synthesis)            About +400 ps, against
+                                                                                 +306.4 ps for the 10 cells
+                                                                                 of the pixel-center test
+Lane copy to ``no_sample``                  About 275 um to lane 0 and 215 um    About +170 ps (lane 0)
+                                            to lane 1 with 3 or 4 repeaters,     and +200 ps (lane 1),
+                                            then 8 cells                         with 52 ps of clock skew
+Vertices to bounding box registers          Unchanged logic, with 3 more loads   A few ps under the
+                                            on each select net                   +83.0 ps of run F2
+Holding register to shadow copy             No logic, beside the register block  Bounded at 888 ps
+Shadow to lane copy, take delay             One enable multiplexer               Several hundred ps
+SAMPLE_POS to the ``reg_rdata`` register    One more read multiplexer input      Over 2 ns in ``cfg_clk``
+==========================================  ===================================  ==========================
+
+The lane copy path is the one to watch. Its launch leaf (the register
+block's) arrives at 373.8 ps in run F2 and the test's gated leaves at about
+322 ps, which costs the 52 ps in the table. If the path falls short, the 32
+lane copy flops are placed in the east between the two regions instead,
+which leaves only wire between the shadow and the lane copy. The read data
+path ends at the ``reg_rdata`` register inside ``vpc_regs``, and the path
+from that register to the port is unchanged.
+
+Hold is repaired at FF by the ECO round with the same margin as the frozen
+design's repair round, in the flow's mode in which ``scan_en`` is free, so
+the new chain links are repaired with the functional paths. Every new flop
+is a scan flop from the start. The ``cfg_clk`` flops join chain 7 (465 to
+529 flops), the shadow and delay join chain 5 (1,678 to 1,715), the lane
+copy joins chain 6 (1,678 to 1,710), and the six flops of each test join
+chains 1 and 4 (1,677 to 1,683).
+
+Verification
+~~~~~~~~~~~~
+
+The model, the case generator, the cases and the bench changes are a patch
+in eco/ that make applies to a copy, so the frozen bench stays as it is. The
+reference model computes the test from the literal rule (a sample column and
+row inside the box), not from the equality form. None of the runs below
+exists yet.
+
+=========================  ====================================================================
+Run or step                Checks
+=========================  ====================================================================
+Axis test                  The second stage of one axis against the literal rule for every low
+                           byte of min, every max[7:4], every s, D from 0 to 3 and q\ :sub:`a`
+                           in {-32768, -2, -1, 0, 1, 32760}
+``sample_single``          Each sample position alone, and each bit of SAMPLE_POS
+``sample_center``          The frozen cases that set CULL_CTRL[4] give the frozen results bit
+                           for bit at the reset value; a sample but no center, and the reverse
+``sample_edge``            Min and max on a sample and one unit off it on each axis, s = 0 and
+                           15, negative and zero-crossing boxes, and the box x and y in
+                           [90, 100] under the standard pattern, which holds a sample column
+                           and a sample row but no sample and must be culled
+``sample_switch``          SAMPLE_POS writes swept across issue so that primitives issue in the
+                           cycle of the take and the one after, with forced scoreboard misses
+                           in lane 0; configuration resets with CULL_CTRL[4] set, with and
+                           without setup backpressure
+``sample_regs``            Read back, write decode against CULL_CTRL, unmapped addresses
+``sample_resets``          Each reset alone in mid-traffic, and a core reset close to a take
+``sample_first_cycle``     Each row of the interface's table of meetings, with a register
+                           access and the first vertex and index transfer in the first cycle
+                           after each reset ends
+Assertions                 Lane copy equal to the shadow seen at issue, for every primitive;
+                           takes at least 22 core cycles apart
+Netlist runs               The frozen runs on the ECO netlist (throughput 2.0 primitives a
+                           cycle, latency at most 28 cycles, activity for power), the
+                           four-state reset run and the scan shift through every chain
+Equivalence, mutants       The ECO netlist against the patched RTL; mutants from the patched
+                           ``vpc_smallprim``, ``vpc_regs`` and ``vpc_cfg_cdc``; coverage
+ECO sign-off               ``vpc_eco`` with its ``[frozen]`` table (outline, pins, pin order,
+                           SRAM placement), both modes at SS and FF, and the CI floorplan and
+                           scan check on the ECO database
+=========================  ====================================================================
