@@ -86,9 +86,21 @@ hold the ``clk`` flops in seven bands of equal count across the height of the
 core, each running east and back west so that it starts and ends on the west
 edge. Chain 7 holds the ``cfg_clk`` flops. A synchronizer's first stage is
 always followed by its second stage, so no chain ends on a first stage. The
-scan flop has only an inverted output, so each link inverts. The chain order
-goes to scan_chains.txt in the reports folder, and ``make scan-shift``
-simulates the netlist with it.
+scan flop has only an inverted output, so each link inverts.
+
+Once the clock tree is built, and before hold repair, each chain is ordered
+again leaf by leaf (flow/lib/scan_restitch.tcl). A chain keeps its flops and
+its scan ports. Its leaves run east along the upper half of its band and back
+west along the lower half, and the flops of one leaf follow each other in the
+same direction. A link between two leaves takes the skew between them, which
+a direct QN to SI link cannot absorb at the fast corner. In run F2, 4,860 of
+the 4,986 chain links that hold repair buffered joined two leaves, and
+ordered leaf by leaf the chains have 1,248 such links in place of 8,022.
+
+The tree stage writes the final order over the stitcher's in scan_chains.txt
+in the reports folder, and ``make scan-shift`` simulates the netlist with it.
+The restitch takes only each chain's flops from that file, not their order,
+so the tree stage can be run again on the same placed database.
 
 Clock trees
 -----------
@@ -105,10 +117,20 @@ files' write inputs the hold that they need without a long chain of hold
 buffers.
 
 The leaves hold at most 16 sinks within 30 um, so that the wire of a leaf
-does not spoil the clock slew at its registers. After the taps, each port
-register more than 15 ps ahead of its clock's mean is moved behind a buffer
-of its own leaf (flow/lib/port_balance.tcl), since the port budgets count
-from that mean.
+does not spoil the clock slew at its registers. Below a clock gate with a
+few dozen registers, the tree builder does not hold to the diameter. It
+divides the net by sink count and stops, so in run F2 a
+``BUFx8`` leaf below a lane's issue gate drove 13 registers over a
+half-perimeter of 64 um, and they saw 74 ps of clock slew at SS by the
+placement estimate. After the taps, every leaf whose worst register slew is
+above 50 ps at SS is cut in two across its longer side, and the second half
+gets a copy of the leaf's buffer on the same input net
+(flow/lib/clock_leaves.tcl), so that no register gains a level of the tree.
+
+Each port register more than 15 ps ahead of its clock's mean is then moved
+behind a ``BUFx2`` of its own leaf (flow/lib/port_balance.tcl), since the
+port budgets count from that mean. A delay buffer drives at most 8 clock
+pins, because 16 took their slew to 63 ps at SS.
 
 Timing repair keeps margins over what the flow estimates: 20 ps of setup
 and 15 ps of hold after the tree and after global routing, and a fifth of

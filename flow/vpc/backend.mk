@@ -34,3 +34,7 @@ export PRE_FINAL_REPORT_TCL = $(VPC_FLOW_DIR)/final_pre.tcl
 
 # Route clocks on M4 and above, whose resistance is near the M5 estimate
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Detailed routing: the flow's own arguments, with the router's violations written
+# after every iteration, so that the first pass can be read against the placement
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1

@@ -3,9 +3,16 @@
 # Hang the register files on the tree at an early tap
 source $::env(VPC_LIB_DIR)/clock_tap.tcl
 
+# Split the leaves that the builder left too wide
+source $::env(VPC_LIB_DIR)/clock_leaves.tcl
+vpc_split_leaves
+
 # Bring the port registers within reach of their clock's mean
 source $::env(VPC_LIB_DIR)/port_balance.tcl
 vpc_port_balance
+
+# Order the scan chains leaf by leaf
+source $::env(VPC_LIB_DIR)/scan_restitch.tcl
 
 # Read the constraints again against the built tree, so that port budgets count
 # from the registers' mean clock arrival
