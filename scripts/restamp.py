@@ -25,7 +25,7 @@ STAGES = [
     ("floorplan", ["flow/vpc/floorplan.tcl", "flow/vpc/pdn.tcl", "flow/lib/outline.tcl", "flow/lib/scan_swap.tcl",
                    "flow/lib/units.tcl"], ["2_"]),
     ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl", "flow/lib/scan_stitch.tcl",
-               "flow/lib/region_members.tcl"], ["3_", "scan_chains"]),
+               "flow/lib/region_members.tcl", "flow/lib/dont_touch.tcl"], ["3_", "scan_chains"]),
     ("cts", ["flow/vpc/backend.mk", "flow/vpc/cts_pre.tcl", "flow/vpc/cts_post.tcl", "flow/lib/clock_tap.tcl",
              "flow/lib/clock_leaves.tcl", "flow/lib/clock_points.tcl", "flow/lib/port_balance.tcl",
              "flow/lib/scan_restitch.tcl"], ["4_"]),

@@ -22,6 +22,15 @@ foreach inst [$block getInsts] {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   set region [$inst getRegion]
+
+  # Lift do-not-touch from a region's boundary nets while the flop is replaced
+  set kept {}
+  dict for {pin net} $nets {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
   if {$region ne "NULL"} {
@@ -31,6 +40,9 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
     }
+  }
+  foreach net $kept {
+    $net setDoNotTouch 1
   }
   [$scan_flop findITerm SE] connect $scan_enable
   [$scan_flop findITerm SI] connect $tie_net

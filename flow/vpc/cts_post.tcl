@@ -12,7 +12,10 @@ source $::env(VPC_LIB_DIR)/port_balance.tcl
 vpc_port_balance
 
 # Order the scan chains leaf by leaf
+source $::env(VPC_LIB_DIR)/dont_touch.tcl
+set ::vpc_kept_nets [vpc_lift_dont_touch]
 source $::env(VPC_LIB_DIR)/scan_restitch.tcl
+vpc_restore_dont_touch $::vpc_kept_nets
 
 # Read the constraints again against the built tree, so that port budgets count
 # from the registers' mean clock arrival

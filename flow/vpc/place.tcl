@@ -124,4 +124,7 @@ foreach inst [$block getInsts] {
 place_spares $block regs [expr {$sum_x / $count}] [expr {$sum_y / $count}] ""
 
 # Stitch the scan chains now that every flop has a place
+source $::env(VPC_LIB_DIR)/dont_touch.tcl
+set ::vpc_kept_nets [vpc_lift_dont_touch]
 source $::env(VPC_LIB_DIR)/scan_stitch.tcl
+vpc_restore_dont_touch $::vpc_kept_nets
