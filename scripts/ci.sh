@@ -29,6 +29,7 @@ verification() {
   step bench make --no-print-directory bench
   step mutants make --no-print-directory mutants
   step coverage make --no-print-directory coverage
+  step eco-bench make --no-print-directory eco-bench
 }
 
 # Take the design through global placement and hold it to its floorplan and constraints
@@ -57,12 +58,12 @@ wait $verification_pid
 wait $layout_pid
 
 # Show the figures that the steps measured
-grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log "$LOGS"/coverage.log 2>/dev/null | sed 's/^/ci: /'
+grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log "$LOGS"/coverage.log "$LOGS"/eco-bench.log 2>/dev/null | sed 's/^/ci: /'
 grep -h "^PASS\|^FAIL\|^N/A" "$LOGS"/floorplan.log 2>/dev/null | sed 's/^/ci: floorplan /'
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
-expected=9
+expected=10
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "ci: $missing steps left no verdict"
