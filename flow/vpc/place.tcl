@@ -72,10 +72,9 @@ foreach region [$block getRegions] {
 
 # Place spare gates for a metal-only change: one set in each region and one
 # beside the register block. Their inputs are tied low and their outputs open.
-set spare_masters {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1}
-set db [ord::get_db]
 proc place_spares {block name x y group} {
-  global spare_masters db
+  set db [ord::get_db]
+  set spare_masters {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1}
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "spare_${name}_tie"]
   set low [odb::dbNet_create $block "spare_${name}_low"]
   [$tie findITerm L] connect $low
