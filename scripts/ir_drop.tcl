@@ -11,13 +11,20 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
+# With both corners loaded, power and drop are computed at the slow one, whose
+# supply the drop is judged against
+set corner_args {}
+if {[llength [sta::scenes]] > 1} {
+  set corner_args [list -corner slow]
+}
+
 # Load every register file with its budgeted 4 mW
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.004
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.004 {*}$corner_args
   }
 }
-report_power
+report_power {*}[string map {-corner -scene} $corner_args]
 
 # Model the chip's bumps, 50 um apart for each rail with the two rails interleaved,
 # each feeding the M9 straps under its 16 um pad
@@ -41,7 +48,7 @@ foreach {net offset voltage} [list VDD 0.25 $supply VSS 0.75 0.0] {
   puts "ir_drop: $net fed at $bumps bumps"
 
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  tee -variable log [list analyze_power_grid -net $net -vsrc $sources \
+  tee -variable log [list analyze_power_grid -net $net {*}$corner_args -vsrc $sources \
     -voltage_file $::env(REPORTS_DIR)/ir_$net.voltage.csv]
   if {![regexp {Worstcase IR drop:\s+(\S+)\s+V} $log -> drop]} {
     error "ir_drop: no result for $net"

@@ -23,7 +23,14 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1
 
 # Space the M6 to M7 and M8 to M9 via cuts to meet the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rails reach the M5 straps through single-cut stacks whose M3 and M4 pads sit on
+# the routing tracks. Of the 3,805 violations that run F2's detailed router left
+# after its second iteration, 46% lay within 0.1 um of an M5 strap's centre (three
+# times an even spread), mostly M3 spacing and M2 end-of-line beside the three-cut
+# stacks, whose M3 pads cover about 2.5 tracks at each of the 23,127 crossings of a
+# rail. A stack feeds about 0.7 um2 of cells, some 5 uA at the workload's power, so
+# one cut in place of three adds well under a millivolt of drop.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
