@@ -42,11 +42,11 @@ layout() {
     done
     return
   fi
-  step floorplan make --no-print-directory check-floorplan
+  step floorplan make --no-print-directory check-floorplan FLOW_VARIANT=lanes2_ci
 
   # Run the fault copies beside the early sign-off run, which both read the placed design
-  step floorplan-faults make --no-print-directory check-floorplan-faults &
-  step early make --no-print-directory early &
+  step floorplan-faults make --no-print-directory check-floorplan-faults FLOW_VARIANT=lanes2_ci &
+  step early make --no-print-directory early FLOW_VARIANT=lanes2_ci &
   wait
 }
 
