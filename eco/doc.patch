@@ -14,28 +14,6 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
  Each finding was then settled against the frozen RTL and documents. Where a
  finding is not a fault of the design, the entry says why, and the plan now
  states what the review could not see. The runs in the last column belong to
-diff -ruN a/doc/integration.rst b/doc/integration.rst
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -18,6 +18,18 @@
- for any number of cycles; a single cycle sampled by the clock is acted on in
- full.
- 
-+Sample positions
-+----------------
-+
-+SAMPLE_POS resets to the pixel centers, so a single-sample driver that sets
-+CULL_CTRL[4] and never writes SAMPLE_POS gets the pixel-center test. A driver
-+that sets CULL_CTRL[4] for 4x rendering must first write the pattern that
-+the rasterizer samples with, given in the block's snapped coordinates.
-+Otherwise primitives that cover a sample but no pixel center are culled and
-+their samples are lost. The standard pattern is 0xEAA26E26 when the
-+rasterizer's y grows with the snapped y, and must be mirrored in y
-+otherwise.
-+
- Clocks and modes
- ----------------
- 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
