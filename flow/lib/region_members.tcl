@@ -1,8 +1,11 @@
 # Small-primitive region membership
 
 # Bring cells that repair added inside a fenced unit into its group, so that the
-# legalizer keeps them in the region: a cell joins when every other pin on its
-# signal nets belongs to the group. Run before each legalization.
+# legalizer keeps them in the region. Ungrouped cells near the group are candidates,
+# and a candidate with a pin on a net that reaches a port or a cell outside both the
+# group and the candidates is dropped, until none is.
+# Two buffers that split one net of the unit join together, which a test cell by cell
+# missed in run F3. Run before each legalization.
 proc vpc_join_regions {} {
   set block [ord::get_db_block]
   set joined 0
@@ -14,9 +17,13 @@ proc vpc_join_regions {} {
     foreach inst [$group getInsts] {
       set member([$inst getId]) 1
     }
+
+    # Collect the ungrouped cells up to four nets from the group. Repair trees inside
+    # the unit are shallower, and a deeper cell only reaches further out.
+    array unset candidate
     set frontier [$group getInsts]
-    while {[llength $frontier]} {
-      set candidates {}
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+      set next {}
       foreach inst $frontier {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -25,15 +32,24 @@ proc vpc_join_regions {} {
           }
           foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {![info exists member([$cell getId])] && [$cell getGroup] eq "NULL" &&
-                ![[$cell getMaster] isBlock]} {
-              dict set candidates [$cell getId] $cell
+            set id [$cell getId]
+            if {![info exists member($id)] && ![info exists candidate($id)] &&
+                [$cell getGroup] eq "NULL" && ![[$cell getMaster] isBlock]} {
+              set candidate($id) $cell
+              lappend next $cell
             }
           }
         }
       }
-      set frontier {}
-      foreach cell [dict values $candidates] {
+      set frontier $next
+    }
+
+    # Drop candidates that reach outside, until every one left is enclosed
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach id [array names candidate] {
+        set cell $candidate($id)
         set inside 1
         foreach iterm [$cell getITerms] {
           set net [$iterm getNet]
@@ -45,8 +61,8 @@ proc vpc_join_regions {} {
             break
           }
           foreach other [$net getITerms] {
-            set id [[$other getInst] getId]
-            if {$id != [$cell getId] && ![info exists member($id)]} {
+            set other_id [[$other getInst] getId]
+            if {![info exists member($other_id)] && ![info exists candidate($other_id)]} {
               set inside 0
               break
             }
@@ -55,13 +71,16 @@ proc vpc_join_regions {} {
             break
           }
         }
-        if {$inside} {
-          $group addInst $cell
-          set member([$cell getId]) 1
-          lappend frontier $cell
-          incr joined
+        if {!$inside} {
+          unset candidate($id)
+          set changed 1
         }
       }
+    }
+
+    foreach id [array names candidate] {
+      $group addInst $candidate($id)
+      incr joined
     }
   }
   puts "Regions: $joined added cells joined their unit's group"

@@ -12,6 +12,14 @@ foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set side_x [expr {[$box xMax] - [$box xMin]}]
   set side_y [expr {[$box yMax] - [$box yMin]}]
+
+  # Hold the region to whole sites and rows. The legalizer fences whole rows, so in
+  # run F3 a box 13 nm into a row let 91 other cells share that row with the test.
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set side_x [expr {int(ceil(double($side_x) / $site_width)) * $site_width}]
+  set side_y [expr {int(ceil(double($side_y) / $row_height)) * $row_height}]
   set members [$region getRegionInsts]
   set x0 [expr {2 ** 31}]
   set y0 [expr {2 ** 31}]
@@ -46,6 +54,11 @@ foreach region [$block getRegions] {
       }
     }
   }
+
+  set left [expr {[$core xMin] + int(ceil(double($left - [$core xMin]) / $site_width)) * $site_width}]
+  set bottom [expr {[$core yMin] + int(round(double($bottom - [$core yMin]) / $row_height)) * $row_height}]
+  set left [expr {min($left, [$core xMax] - $side_x)}]
+  set bottom [expr {max([$core yMin], min($bottom, [$core yMax] - $side_y))}]
 
   # Rebuild the region, since a region's box can't be moved
   odb::dbRegion_destroy $region
