@@ -28,8 +28,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 # after its second iteration, 46% lay within 0.1 um of an M5 strap's centre (three
 # times an even spread), mostly M3 spacing and M2 end-of-line beside the three-cut
 # stacks, whose M3 pads cover about 2.5 tracks at each of the 23,127 crossings of a
-# rail. A stack feeds about 0.7 um2 of cells, some 5 uA at the workload's power, so
-# one cut in place of three adds well under a millivolt of drop.
+# rail. The single cut costs drop: on run F3's placement, `make ir` read 5.10% on
+# VDD and 4.75% on VSS at SS, against 3.78% and 3.59% with three-cut stacks.
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
