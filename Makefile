@@ -27,6 +27,7 @@ include targets.mk
 include signoff.mk
 include scan.mk
 include eco.mk
+include views.mk
 
 LOGS = $(BUILD_DIR)/logs/asap7/vpc/$(FLOW_VARIANT)
 RESTAMP = FLOW_VARIANT=$(FLOW_VARIANT) python3 scripts/restamp.py --results $(RESULTS) --logs $(LOGS) --reports $(REPORTS)

@@ -16,7 +16,7 @@ CHECK_OPTIONS = $(if $(filter required,$(CHECK_CHAINS)),--require-chains)
 FLOORPLAN_FAULTS = floorplan_other_run die_shrunk die_narrow die_notched \
   macro_missing macro_unfixed copy_off_edge pair_unmirrored channel_narrow \
   queue_pins_west clip_queue_west clip_queue_flipped blockage_missing logic_in_channel halo_wider \
-  pin_missing pin_north pin_on_m5 pin_wrong_edge \
+  pin_missing pin_north pin_on_m5 pin_wrong_edge pin_swapped \
   routing_m8_setting routing_m8_database pin_on_m8 wire_on_m9 grid_below_m9 \
   region_member_out region_intruder region_no_room \
   plain_flop flop_se_tied clock_gate_se_tied \

@@ -14,6 +14,9 @@ from collections import Counter, defaultdict
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_order  # noqa: E402
+
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STARTED = time.monotonic()
 
@@ -164,30 +167,10 @@ def read_settings(config, lanes):
 
 def read_rtl_ports():
     """List every bit of the top module's ports from the RTL."""
+    top, ports = pin_order.read_ports()
     with open(os.path.join(PROJECT_DIR, "design.json")) as file:
-        design = json.load(file)
-    top = design["top"]
-    declaration = re.compile(r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:signed\s*)?(\[[^\]]*\])?\s*(\w+)")
-    for name in design["files"]:
-        with open(os.path.join(PROJECT_DIR, name)) as file:
-            text = file.read()
-        header = re.search(rf"\bmodule\s+{top}\b(.*?)\);", text, re.S)
-        if not header:
-            continue
-        bits = set()
-        for _, width, port in declaration.findall(header.group(1)):
-            if not width:
-                bits.add(port)
-                continue
-            bounds = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", width)
-            if not bounds:
-                raise Unreadable(f"port {port} of {top} has a width {width} that is not a number")
-            high, low = sorted(int(value) for value in bounds.groups())[::-1]
-            bits.update(f"{port}[{index}]" for index in range(low, high + 1))
-        if not bits:
-            raise Unreadable(f"no ports found in module {top} of {name}")
-        return top, bits, [clock["port"] for clock in design.get("clocks", [])]
-    raise Unreadable(f"no module {top} in the files of design.json")
+        clocks = [clock["port"] for clock in json.load(file).get("clocks", [])]
+    return top, {pin_order.bit_name(port, bit) for port, bits in ports.items() for bit in bits}, clocks
 
 
 def read_sequential_cells(platform_dir):
@@ -679,6 +662,48 @@ def check_pins(report, block, rtl_ports):
     report.judge("pin layers", layer_failures, ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
 
 
+def check_pin_order(report, block):
+    die = rect(block.getDieArea())
+    rows = pin_order.read_order()
+    failures = []
+
+    # Find each pin's edge, layer and height
+    along = defaultdict(list)
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        if name not in rows:
+            failures.append(f"{name} is not in the pin order")
+            continue
+        boxes = [box for pin in bterm.getBPins() if pin.getPlacementStatus() != "NONE" for box in pin.getBoxes()]
+        if len(boxes) != 1:
+            failures.append(f"{name} has {len(boxes)} placed pin shapes, not 1")
+            continue
+        box = boxes[0]
+        edge, layer, order = rows[name]
+        touched = [side for side, hit in (("west", box.xMin() == die[0]), ("east", box.xMax() == die[2])) if hit]
+        if touched != [edge]:
+            failures.append(f"{name} is not on the {edge} edge that the pin order gives")
+            continue
+        if box.getTechLayer().getName() != layer:
+            failures.append(f"{name} is on {box.getTechLayer().getName()}, the pin order gives {layer}")
+        along[edge].append((-(box.yMin() + box.yMax()), name))
+    names = {bterm.getName() for bterm in block.getBTerms()}
+    failures += [f"{name} of the pin order is not a port" for name in sorted(rows) if name not in names]
+
+    # Count each pin's place from the north end of its edge
+    for edge, pins in along.items():
+        for place, (_, name) in enumerate(sorted(pins)):
+            if rows[name][2] != place:
+                failures.append(f"{name} is pin {place} from the north on the {edge} edge, "
+                                f"the pin order gives {rows[name][2]}")
+    counts = Counter(edge for edge, layer, order in rows.values())
+    report.judge("pin order", failures, f"{sum(len(pins) for pins in along.values())} of {len(rows)} pins "
+                 f"({', '.join(f'{edge} {count}' for edge, count in sorted(counts.items(), reverse=True))}) "
+                 f"held to the edge, layer and place in {os.path.relpath(pin_order.ORDER_FILE, PROJECT_DIR)}")
+
+
 def check_layers(report, block, settings):
     tech = block.getDb().getTech()
     top = tech.findLayer(SIGNAL_TOP_LAYER).getRoutingLevel()
@@ -967,6 +992,7 @@ def run_check(arguments):
         check_macros(report, block, arguments.lanes, halo)
         progress("pins")
         check_pins(report, block, rtl_ports)
+        check_pin_order(report, block)
         progress("routing layers")
         check_layers(report, block, settings)
         progress("small-primitive regions")
@@ -1124,6 +1150,8 @@ FAULTS = {
     "pin_north": ("FAIL", "pin edges", r"vtx_pos\[5\] .* is on north edge, planned west"),
     "pin_on_m5": ("FAIL", "pin layers", r"reg_addr\[2\] is on M5"),
     "pin_wrong_edge": ("FAIL", "pin edges", r"setup_prim\[0\] .* is on west edge, planned east"),
+    "pin_swapped": ("FAIL", "pin order", r"reg_addr\[4\] is pin [0-9]+ from the north on the west edge, "
+                                          r"the pin order gives [0-9]+"),
     "routing_m8_setting": ("FAIL", "routing settings", r"MAX_ROUTING_LAYER = M8 is above M7"),
     "routing_m8_database": ("FAIL", "routing settings", r"routes signal nets up to level 8"),
     "pin_on_m8": ("FAIL", "shapes above M7", r"pin clip_data\[7\] on M8"),
@@ -1216,6 +1244,13 @@ def make_fault(arguments):
     elif name == "pin_wrong_edge":
         box = block.findBTerm("setup_prim[0]").getBPins()[0].getBoxes()[0]
         move_pin(block, "setup_prim[0]", "M4", (die[0], die[0] + 200), (box.yMin(), box.yMax()))
+    elif name == "pin_swapped":
+        shapes = []
+        for pin in ("reg_addr[4]", "reg_addr[6]"):
+            box = block.findBTerm(pin).getBPins()[0].getBoxes()[0]
+            shapes.append((box.getTechLayer().getName(), (box.xMin(), box.xMax()), (box.yMin(), box.yMax())))
+        move_pin(block, "reg_addr[4]", *shapes[1])
+        move_pin(block, "reg_addr[6]", *shapes[0])
     elif name == "routing_m8_setting":
         config_lines.append("export MAX_ROUTING_LAYER = M8")
     elif name == "routing_m8_database":

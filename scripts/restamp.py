@@ -22,7 +22,7 @@ STAGES = [
     ("synth", ["design.json", "rtl", "constraints/vpc_flow.sdc", "constraints/vpc_ports.sdc",
                "constraints/vpc_scan_ports.sdc", "constraints/vpc_common.sdc", "flow/vpc/config.mk",
                "flow/lib/synth_keep.tcl", "Makefile"], ["1_", "clock_period", "mem.json"]),
-    ("floorplan", ["flow/vpc/floorplan.tcl", "flow/vpc/pdn.tcl", "flow/lib/outline.tcl", "flow/lib/scan_swap.tcl",
+    ("floorplan", ["flow/vpc/floorplan.tcl", "flow/vpc/pin_order.csv", "flow/vpc/pdn.tcl", "flow/lib/outline.tcl", "flow/lib/scan_swap.tcl",
                    "flow/lib/units.tcl"], ["2_"]),
     ("place", ["flow/vpc/place.tcl", "flow/vpc/place_detail.tcl", "flow/lib/scan_stitch.tcl",
                "flow/lib/region_members.tcl", "flow/lib/dont_touch.tcl"], ["3_", "scan_chains"]),

@@ -234,43 +234,42 @@ for {set index 0} {$index < [llength $lanes]} {incr index} {
   }
 }
 
-# Pin order along each edge, north to south
-set pin_order {
-  west {
-    vertex   {vtx_valid vtx_ready vtx_slot vtx_pos}
-    control  {clk rst_n cfg_clk cfg_rst_n scan_en scan_in scan_out}
-    index    {idx_valid idx_ready idx_data}
-    release  {rel_credit}
-    register {reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata}
+# Read the pin order: edge, layer and place from the north end for every port bit
+set pin_rows {}
+set file [open [file join [file dirname [info script]] pin_order.csv]]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#" || $line eq "port,bit,edge,layer,order"} {
+    continue
   }
-  east {
-    setup    {setup_valid setup_credit setup_prim}
-    clip     {clip_valid clip_ready clip_data}
+  lassign [split $line ,] port bit edge layer_name order
+  set name [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
+  if {[dict exists $pin_rows $edge $order]} {
+    error "Floorplan: two pins at place $order of the $edge edge in the pin order"
+  }
+  dict set pin_rows $edge $order [list $name $layer_name]
+  set listed($name) 1
+}
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![info exists listed([$bterm getName])]} {
+    error "Floorplan: port [$bterm getName] is not in the pin order"
   }
 }
 
-# Spread each edge's pins evenly in that order, alternating M4 and M6, on track
+# Spread each edge's pins evenly in that order, on the track of the pin's layer
 set pin_length 0.2
-foreach {edge groups} $pin_order {
-  set names {}
-  foreach {group ports} $groups {
-    foreach port $ports {
-      set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {$name ne $port && ![string match "$port\\\[*\\\]" $name]} continue
-        set name
-      }]]
-      if {![llength $bits]} {
-        error "Floorplan: no port $port"
-      }
-      lappend names {*}$bits
-    }
-  }
-  set pitch [expr {($core_y1 - $core_y0) / [llength $names]}]
+dict for {edge rows} $pin_rows {
+  set count [dict size $rows]
+  set pitch [expr {($core_y1 - $core_y0) / $count}]
   set x [expr {$edge eq "west" ? 0.0 : [[$block getDieArea] xMax] / double($dbu)}]
-  set index 0
-  foreach name $names {
-    set layer_name [expr {$index % 2 ? "M6" : "M4"}]
+  for {set index 0} {$index < $count} {incr index} {
+    if {![dict exists $rows $index]} {
+      error "Floorplan: no pin at place $index of the $edge edge in the pin order"
+    }
+    lassign [dict get $rows $index] name layer_name
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "Floorplan: the pin order names $name, which is not a port"
+    }
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set tracks [$block findTrackGrid $layer]
     set grid [$tracks getGridY]
@@ -279,7 +278,6 @@ foreach {edge groups} $pin_order {
     set y [expr {[lindex $grid 0] + round(double($wanted - [lindex $grid 0]) / $step) * $step}]
     place_pin -pin_name $name -layer $layer_name -location [list $x [expr {$y / double($dbu)}]] \
       -pin_size [list $pin_length [expr {[$layer getWidth] / double($dbu)}]] -force_to_die_boundary
-    incr index
   }
-  puts "Floorplan: [llength $names] pins on the $edge edge"
+  puts "Floorplan: $count pins on the $edge edge"
 }

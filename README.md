@@ -138,6 +138,7 @@ Open items:
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
 | `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets), the same round stopped before routing, and the sign-off command on its result; `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
+| `make views` | The hand-off views of the routed level (the repaired one where it exists) in build/views/VARIANT: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and an SDC for each mode, then their check, which includes a timing model with two corners loaded that must be refused (`make views-fault`); `VIEWS_VARIANT=lanes2_eco` for the late change |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
