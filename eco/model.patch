@@ -171,3 +171,53 @@ diff -ruN a/model/vpc_model.py b/model/vpc_model.py
              if reason is None:
                  counts["SETUP"] += 1
                  result.setup.append(SetupSlot(tag, number, slots, pack_setup_slot(tag, prim)))
+diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -933,6 +933,37 @@
+     return case.finish()
+ 
+ 
++# Build the guard-band edge cases
++
++# Every bit of the exponent and the mantissa is set in one word and clear in the other
++GUARD_FOUR_THIRDS = 0x3FAAAAAA
++GUARD_TEN_THIRDS = 0x40555555
++
++
++def build_guard_edges(name, guard_x, guard_y, seed):
++    settings = model.Settings(f32(4096.0), f32(4096.0), 0, 0, guard_x, guard_y, 0)
++    case = Case(name, settings, seed=seed)
++    rng = case.rng
++
++    # Put one vertex on each band edge, then one ulp beyond it, with the other two well inside
++    for w in (1.0, 4.0, 0.25, 1.5):
++        w_word = f32(w)
++        for axis, guard in ((0, guard_x), (1, guard_y)):
++            band = model.fmul(guard, w_word)
++            for edge in (band, model.negate(band)):
++                for beyond in (0, 1):
++                    inside = from_f32(edge) * 0.75
++                    corners = [(edge + beyond, f32(rng.uniform(-0.5, 0.5) * w)),
++                               (f32(inside), f32(rng.uniform(-0.5, 0.0) * w)),
++                               (f32(inside * 0.9), f32(rng.uniform(0.0, 0.5) * w))]
++                    vertices = []
++                    for along, across in corners:
++                        x, y = (along, across) if axis == 0 else (across, along)
++                        vertices.append(case.vertex(model.join_position(x, y, f32(rng.uniform(0.1, 0.9) * w), w_word)))
++                    case.prim(*vertices)
++    return case.finish()
++
++
+ ARITH_CULLS = (0x00, 0x00, 0x00, 0x00, 0x08, 0x11)
+ 
+ 
+@@ -953,6 +984,8 @@
+ }
+ for number, cull_ctrl in enumerate(ARITH_CULLS, start=1):
+     BUILDERS["arith_%d" % number] = (lambda number=number, cull_ctrl=cull_ctrl: build_arith(number, 200 + number, cull_ctrl))
++BUILDERS["guard_edges_1"] = lambda: build_guard_edges("guard_edges_1", GUARD_FOUR_THIRDS, GUARD_TEN_THIRDS, 41)
++BUILDERS["guard_edges_2"] = lambda: build_guard_edges("guard_edges_2", GUARD_TEN_THIRDS, GUARD_FOUR_THIRDS, 42)
+ 
+ 
+ def main(names, folder=CASES_DIR):
