@@ -193,3 +193,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Axis test                  The second stage of one axis against the literal rule for every low
                             byte of min, every max[7:4], every s, D from 0 to 3 and q\ :sub:`a`
                             in {-32768, -2, -1, 0, 1, 32760}
+@@ -687,7 +697,13 @@
+ ``sample_switch``          SAMPLE_POS writes swept across issue so that primitives issue in the
+                            cycle of the take and the one after, with forced scoreboard misses
+                            in lane 0; configuration resets with CULL_CTRL[4] set, with and
+-                           without setup backpressure
++                           without setup backpressure; CULL_CTRL[4] set at a quarter, half
++                           and three quarters of the stream, where every primitive sent to
++                           setup up to 21 cycles after the second-last vertex accepted before
++                           ``vtx_ready`` falls still uses the old value
++``guard_edges``            Two ``arith`` cases with GB_X and GB_Y at 0x3FAAAAAA and
++                           0x40555555 (swapped in the second), a vertex exactly on each band
++                           edge and one unit beyond, at w = 1, 4, 0.25 and 1.5
+ ``sample_regs``            Read back, write decode against CULL_CTRL, unmapped addresses
+ ``sample_resets``          Each reset alone in mid-traffic, and a core reset close to a take
+ ``sample_first_cycle``     Each row of the interface's table of meetings, with a register
