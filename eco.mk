@@ -29,27 +29,71 @@ eco-bench: eco-sources
 # ECO round on the frozen routed database, into a variant of its own
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(ECO_VARIANT)
-ECO_REPORTS = $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)
+ECO_OBJECTS = $(BUILD_DIR)/objects/asap7/vpc/$(ECO_VARIANT)
 ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-ECO_OUT = $(SIGNOFF_OUT)/eco
-ECO_JOBS ?= 8
 ECO_VERILOG = $(shell python3 -c 'import json; print(" ".join(f.replace("build/eco/src/", "$(abspath $(ECO_SRC))/", 1) for f in json.load(open("eco/design.json"))["files"]))')
 
-# The round starts from the routed database before the final stage, the one that
-# the flow's own final stage reads, with its fillers in place
+# Units whose logic the late change touches. A flop input or unit output that
+# Yosys proves unchanged keeps its frozen cone; the others take the patched logic,
+# which keeps every frozen cell that a patched cell matches.
+ECO_UNITS = g_lane[0].u_lane/u_smallprim g_lane[1].u_lane/u_smallprim u_regs u_cfg_cdc
+ECO_OLD_UNITS = $(ECO_OBJECTS)/eco_units_frozen.txt
+ECO_NEW_UNITS = $(ECO_OBJECTS)/eco_units_patched.txt
+ECO_CONES = $(ECO_OBJECTS)/eco_cones
+
+# The round starts from the routed database that the flow's final stage reads,
+# fillers included, with the parasitics that the final stage extracted from it.
+# With ECO_START_SPEF empty, every net is estimated from placement instead.
+ECO_FROZEN_NETLIST ?= $(RESULTS)/1_2_yosys.v
 ECO_START_ODB ?= $(RESULTS)/5_route.odb
 ECO_START_SDC ?= $(RESULTS)/5_route.sdc
 ECO_START_SPEF ?= $(RESULTS)/6_final.spef
-# Margins as in the repair round, in ps
+
+# Margins as in the repair round, in ps, and the memory that detailed routing of
+# the whole level needs in GB
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
-ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SPEF=$(ECO_START_SPEF) \
-  VPC_ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_MIN_FREE_GB ?= 14
+ECO_DRY ?= 0
+ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF=$(ECO_START_SPEF) \
+  VPC_ECO_OLD_UNITS=$(ECO_OLD_UNITS) VPC_ECO_NEW_UNITS=$(ECO_NEW_UNITS) \
+  VPC_ECO_UNITS="$(ECO_UNITS)" VPC_ECO_CONES=$(ECO_CONES) VPC_ECO_DRY=$(ECO_DRY) \
+  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VPC_ECO_MIN_FREE_GB=$(ECO_MIN_FREE_GB)
+ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco eco-dry eco-signoff
+.PHONY: eco-synth eco-round eco eco-dry eco-signoff
 
 # Synthesize the patched RTL with the frozen flow's synthesis
 eco-synth: eco-sources
-	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/vpc/$(ECO_VARIANT) $(BUILD_DIR)/objects/asap7/vpc/$(ECO_VARIANT)
+	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/vpc/$(ECO_VARIANT) $(ECO_OBJECTS) $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)
 	$(ECO_ORFS) synth VERILOG_FILES="$(ECO_VERILOG)"
+
+# List the units' cells in both netlists, prove which cones keep their function,
+# then edit a copy of the routed level
+eco-round:
+	rm -rf $(ECO_CONES) && mkdir -p $(ECO_OBJECTS)
+	VPC_ECO_NETLIST_IN=$(ECO_FROZEN_NETLIST) VPC_ECO_NETLIST_OUT=$(ECO_OLD_UNITS) VPC_ECO_UNITS="$(ECO_UNITS)" \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_units_frozen
+	VPC_ECO_NETLIST_IN=$(ECO_RESULTS)/1_2_yosys.v VPC_ECO_NETLIST_OUT=$(ECO_NEW_UNITS) VPC_ECO_UNITS="$(ECO_UNITS)" \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_units_patched
+	VPC_ECO_OLD_UNITS=$(ECO_OLD_UNITS) VPC_ECO_NEW_UNITS=$(ECO_NEW_UNITS) VPC_ECO_CONES=$(ECO_CONES) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_cones.tcl RUN_LOG_NAME_STEM=eco_cones
+	yosys -q -l $(ECO_CONES)/prove.log -s $(ECO_CONES)/prove.ys
+	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=$(if $(filter 1,$(ECO_DRY)),eco_dry,eco)
+
+# The late change to GDS: the round, then the flow's own fill, final netlist, SPEF and
+# GDS. The do- targets start from the round's database; the plain ones would rebuild
+# the earlier stages of the variant from the patched netlist.
+eco: eco-synth
+	$(MAKE) --no-print-directory eco-round ECO_DRY=0
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt
+
+# The same round stopped before routing, with its edit counts and a database for inspection
+eco-dry: eco-synth
+	$(MAKE) --no-print-directory eco-round ECO_DRY=1
+
+# The sign-off command on the late change (most of an hour)
+eco-signoff:
+	signoff run signoff/vpc_eco.toml -j $(ECO_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco

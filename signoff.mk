@@ -131,7 +131,7 @@ repair:
 	rm -rf $(REPAIR_RESULTS) && mkdir -p $(REPAIR_RESULTS)
 	$(REPAIR_ENV) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=repair
 	$(REPAIR_ORFS) do-finish
-	$(REPAIR_ORFS) gds
+	$(REPAIR_ORFS) do-gds
 
 # The edits and legalization alone, on the database of this variant, without routing
 repair-dry:

@@ -20,21 +20,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-foreach name {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC VPC_REPAIR_SETUP_MARGIN VPC_REPAIR_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "repair: FAIL, $name is not set"
-    exit 1
-  }
-}
+source $::env(VPC_LIB_DIR)/round.tcl
+round_require_env repair {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC VPC_REPAIR_SETUP_MARGIN VPC_REPAIR_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN}
 set spef_files [dict create slow $::env(VPC_REPAIR_SPEF_DIR)/SS.spef fast $::env(VPC_REPAIR_SPEF_DIR)/FF.spef]
-foreach file [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]] {
-  if {![file readable $file]} {
-    puts "repair: FAIL, cannot read $file"
-    exit 1
-  }
-}
+round_require_files repair [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]]
 
 read_db $::env(VPC_REPAIR_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(VPC_SDC)
@@ -47,14 +39,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [dict get $spef_files $corner]
 }
 
-set block [ord::get_db_block]
-
 proc repair_report {tag} {
-  foreach corner $::env(CORNERS) {
-    puts [format "repair %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps  hold WNS %7.1f ps TNS %9.1f ps" $tag $corner \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  }
+  round_slack repair $tag
   puts "repair $tag slew and load violators:"
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -63,29 +49,7 @@ repair_report before
 
 # Record every instance's cell and place, and every signal net's pins, to find what
 # the round changed
-proc repair_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-array set start_master {}
-array set start_place {}
-array set start_pins {}
-foreach inst [$block getInsts] {
-  set start_master([$inst getName]) [[$inst getMaster] getName]
-  set start_place([$inst getName]) [$inst getLocation]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set start_pins([$net getName]) [repair_net_pins $net]
-}
+round_record
 
 set dry [expr {[info exists ::env(VPC_REPAIR_DRY)] && $::env(VPC_REPAIR_DRY) eq "1"}]
 
@@ -102,59 +66,13 @@ repair_timing -hold -hold_margin $::env(VPC_REPAIR_HOLD_MARGIN) -skip_buffer_rem
 repair_report repair
 
 # 3. Legalize only what the round added or resized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_master($name)] && $start_master($name) eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+round_legalize
 
 # 4. Reroute every net whose pins changed, or that touches a new, resized or moved cell
-set added 0
-set resized 0
-set moved 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
-  if {![info exists start_master($name)]} {
-    incr added
-  } elseif {$start_master($name) ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {$start_place($name) ne [$inst getLocation]} {
-    incr moved
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists start_pins($name)] || $start_pins($name) ne [repair_net_pins $net]} {
-    dict set touched $name $net
-    incr rewired
-  }
-}
-puts "repair: $added cells added, $resized resized, $moved moved, $rewired other nets rewired; [dict size $touched] nets to reroute"
+set edits [round_edits]
+set touched [dict get $edits touched]
+puts "repair: [dict get $edits added] cells added, [dict get $edits resized] resized, [dict get $edits moved] moved,\
+  [dict get $edits rewired] other nets rewired; [dict size $touched] nets to reroute"
 
 # A dry run stops here, before any routing, and writes nothing
 if {$dry} {
@@ -162,28 +80,6 @@ if {$dry} {
   exit 0
 }
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  puts "repair: FAIL, nets are left unrouted"
-  exit 1
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+round_route repair $touched
+round_write
 puts "repair: done"
