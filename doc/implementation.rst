@@ -187,3 +187,40 @@ failed or is open (scripts/needs_repair.py reads its report), the round
 follows, and the repaired variant is judged by the sign-off command and the
 own checks in its place. ``make eco`` and the ``vpc_eco`` level are kept for
 the late change.
+
+Late change round
+-----------------
+
+``make eco`` takes the late change onto the frozen routed database without a
+new build. It synthesizes the patched RTL (build/eco/src, from
+``make eco-sources``) with the frozen synthesis into the variant
+``lanes2_eco``, and lists the cells of the four changed units in both
+netlists. Yosys then proves, unit by unit, which flop data inputs and unit
+outputs keep their function with the flops cut (flow/lib/eco_cones.tcl).
+Each proven signal keeps its whole frozen cone, and only the others take the
+patched logic, because synthesis restructures logic that did not change and a
+match by structure alone would replace most of each test. The proof decides
+what is kept; the sign-off command's equivalence check judges the result.
+
+flow/lib/eco.tcl then removes the frozen cells that no patched cell replaces,
+creates the new ones (flops as scan flops), places them in each lane's
+region or within 20 um of ``u_regs`` and ``u_cfg_cdc`` with every other cell
+LOCKED, hangs each new flop on the clock leaf within reach that has the
+fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells left without loads,
+repairs the changed nets, and routes them incrementally. The flow's fill,
+final netlist, SPEF and GDS follow (``do-finish``, ``do-gds``), and
+reports/asap7/vpc/lanes2_eco/eco_counts.txt gives the edit counts under the
+names of the level's goals. ``make eco-dry`` stops before routing. The
+round stops before detailed routing when less than 14 GB of memory is free.
+
+Hand-off views
+--------------
+
+``make views`` writes into build/views/VARIANT the GDS, an abstract LEF with
+the pins on M4 and M6 and obstructions over the rest, Liberty at SS, TT and
+FF, the final netlist, SPEF for each corner and a stand-alone SDC for each
+mode, then checks them. Each timing model is written in an OpenROAD session
+of its own with one corner loaded, from the functional SDC without the clock
+ports' driving cells, because with several corners loaded the fast model
+takes the slow corner's clock-to-output, and a driving cell adds its delay to
+every arc. ``make views-fault`` must see a session with two corners refused.
