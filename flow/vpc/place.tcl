@@ -102,7 +102,16 @@ proc place_spares {block name x y group} {
       }
     }
   }
+  # Connect the supply pins here, since global_connect passes over do-not-touch cells
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
   foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      switch [$iterm getSigType] {
+        POWER {$iterm connect $power}
+        GROUND {$iterm connect $ground}
+      }
+    }
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     $cell setDoNotTouch 1
