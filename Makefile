@@ -46,12 +46,12 @@ sizing:
 	    --lanes $$lanes | tee $(BUILD_DIR)/reports/asap7/vpc/lanes$$lanes/cells_by_unit.txt || exit 1; \
 	done
 
-# Synthesis through global placement, then the placed design's checks. CI places
-# in a variant of its own without the placer's timing and routability passes, which
-# take most of its time and change none of what its checks judge.
+# Synthesis through global placement, then the placed design's checks, in a variant
+# of its own. Placement keeps the placer's timing and routability passes: without
+# them a lane's logic cell was legalized into a register-file channel.
 CI_VARIANT = lanes$(LANES)_ci
 ci-flow:
-	$(MAKE) --no-print-directory place FLOW_VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) --no-print-directory place FLOW_VARIANT=$(CI_VARIANT)
 	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(CI_VARIANT),$(ORFS)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 

@@ -23,14 +23,10 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1
 
 # Space the M6 to M7 and M8 to M9 via cuts to meet the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-# The rails reach the M5 straps through single-cut stacks whose M3 and M4 pads sit on
-# the routing tracks. Of the 3,805 violations that run F2's detailed router left
-# after its second iteration, 46% lay within 0.1 um of an M5 strap's centre (three
-# times an even spread), mostly M3 spacing and M2 end-of-line beside the three-cut
-# stacks, whose M3 pads cover about 2.5 tracks at each of the 23,127 crossings of a
-# rail. The single cut costs drop: on run F3's placement, `make ir` read 5.10% on
-# VDD and 4.75% on VSS at SS, against 3.78% and 3.59% with three-cut stacks.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
+# The rails reach the M5 straps through three-cut stacks. Single-cut stacks on the
+# tracks (run F3) left more routing violations after two passes (4,501 against
+# 3,805 in run F2) and cost a third more drop.
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
