@@ -220,3 +220,63 @@ were made between commits; their RTL is described in the record.
      - 0 (router)
      - n/a
      - r10_second_pass.rst
+   * - F2D
+     - 980ea9b
+     - first two detailed-routing passes of F2 again, violations mapped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,805 (router, after pass 2)
+     - n/a
+     - r11_closure_analysis.rst
+   * - F2T
+     - working tree
+     - tree stage on F2's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r11_closure_analysis.rst
+   * - F3, tree
+     - 3c243a2
+     - clock trees, tree stage and repair (clean checkout)
+     - 0 (+20.5)
+     - 0
+     - +15.0 (repair)
+     - n/a
+     - n/a
+     - 47% placed
+     - r12_third_pass.rst
+   * - F3, global route
+     - 3c243a2
+     - global routing and repair
+     - 0 (+20.1)
+     - 0
+     - +15.0 (repair)
+     - 0
+     - n/a
+     - n/a
+     - r12_third_pass.rst
+   * - F4
+     - 062853f
+     - placement (region fix), floorplan check and fault run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45.4% placed
+     - r12_third_pass.rst
+   * - F3, routing
+     - 3c243a2
+     - detailed routing, three passes (still running at the end of the round)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,314 (router, after pass 3)
+     - n/a
+     - r12_third_pass.rst

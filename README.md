@@ -38,9 +38,92 @@ stalled cycle (495 with the old RTL).
 
 Run F3 builds that RTL from a clean checkout (commit 3c243a2, `make synth`
 then `make signoff`) with the fenced regions, the tree stage and single-cut
-rail stacks; runs/r12_third_pass.rst. STATUS_F3_PLACEHOLDER
+rail stacks; runs/r12_third_pass.rst. It met setup and hold in the flow
+through global routing, with no overflow, and cut the hold buffers from
+11,707 to 6,513. Its detailed routing was still converging when this round
+ended (3,314 violations after the third pass), so F3 has no sign-off run
+yet, and the last sign-off figures remain F2P's and F1R's. The single-cut
+stacks gained nothing in routing and cost a third more drop, so the grid is
+back to three-cut stacks for the next build.
 
-TARGETS_PLACEHOLDER
+### vpc (frozen RTL)
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3: not run yet | F1R, e511569; F2P, 980ea9b |
+| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow with 20 ps margin: +20.5 ps after the tree, +20.1 ps after global route (estimates) | F2P, 980ea9b; F3, 3c243a2 |
+| Hold, SS and FF, both modes | >= 0 | F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow: met with its 15 ps margin at global route | F2P, 980ea9b; F3, 3c243a2 |
+| Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F2, 980ea9b |
+| Slew and capacitance | Liberty and SDC limits | F2P: met (worst slew 304 ps at FF against 320) | F2P, 980ea9b |
+| Clock-pin slew | <= 60 ps at TT | F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
+| Port registers against the clock mean | within 30 ps at SS and FF | F2: `clk` -43.7 ps (SS, extracted), over. F3 tree stage: -14.8 to +14.8 ps with 5 delay buffers (placement parasitics, an estimate) | F2, 980ea9b; F3, 3c243a2 |
+| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min, 37.8 GB peak), 4,501 after the second (75 min), 3,314 after the third (45 min). F2: 27,569 violations in the first pass (8,277 M2 end-of-line), routing stage 3 h 14 min, 41.5 GB | F3, 3c243a2; F2, 980ea9b |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3, 3c243a2 |
+| Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
+| rtl and equivalence | pass | F1R: equiv passed; F2P: rtl 2 registers off (constant in a register, RTL changed in a5678e5; yosys equivalence of the change 25,761 of 25,761) | F1R, e511569; F2P, 980ea9b |
+| Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
+| Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
+| Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
+| Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | F3: 100,960 after synthesis | F3, 3c243a2 |
+| SLVT share of cells | <= 25% | F1: 12.0% routed (`make check-vt`) | F1 |
+| Outline | 2:1, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um; F4: 45.68% at floorplan | F4, 062853f |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F3: 7 of 1,677 to 1,679 flops and 1 of 472; F1: shift simulation of the final netlist passes | F3, 3c243a2; F1 |
+| Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
+| Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
+| Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
+| CI time | about 20 minutes | 39 min on a clean clone with 4 flow threads and 2 sign-off jobs beside F3's router (flow 35 min, bench, mutants, coverage and eco-bench 15.5 min in parallel, checks 4 min); 38 to 40 min at the last landings | CI3, 2818434 |
+
+### vpc_eco (late change, not built)
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: the ECO round needs the frozen routed database | |
+| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured | |
+| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | `make eco-dry` on run F3's global-route database as a stand-in: 2,567 added, 1,308 removed, 5 resized, 3,934 nets, 145 flops, no kept cell moved (an estimate; the routed database will differ) | F3 database, 0ed3676 |
+| Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de |
+| Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
+| Coverage on the patched design | 90% of lines and branches | not run this round | |
+
+Closed in this round:
+
+- The two RTL faults after the freeze (commit a5678e5, reasons in its
+  message and in the design review, R17): no constant in a register, and a
+  core-register read that leaves the register set alone.
+- Fenced small-primitive regions with their padding free and spare cells in
+  each region and by the register block; the floorplan check holds them and
+  catches each of its three bad copies (F4).
+- The tree stage: leaf split below the clock gates, chains ordered again
+  leaf by leaf, port balance. Hold buffers fell from 11,707 to 6,513 (F3).
+- `make repair` as a stage of `make signoff`, and `make eco`, eco/ and the
+  `vpc_eco` level for the late change: plan and review in the documents,
+  patches, bench (16 of 16), mutants (29 of 30, 19 of 20), and the round's
+  dry run on a stand-in database.
+- The pin order as a committed file, the hand-off views (`make views`, on a
+  stand-in database only), and the integration notes.
+
+Open:
+
+- Neither level is signed off, and no full sign-off run of F3 has been
+  made. Run F3's routing was not finished inside this round.
+- The single-cut rail stacks cost about a third more drop on the placed
+  estimate; whether sign-off's IR stays under 3% on F3 is not yet measured.
+- Detailed routing still needs about 37 GB on eight threads, which leaves no
+  room for a second run beside it.
+- The late change has not been applied to a routed database, so its
+  sign-off, its [frozen] comparison and its views are not run, and neither is
+  the release.
+- Two mutants of the frozen design survive, as before: a carry-save bit of
+  the snap that no legal operand was seen to reach, and the vertex-queue read
+  address, since the queue is always bypassed (runs/r05_mutants.rst).
+- The scan shift simulation has no cell delays, so it proves the chains'
+  connection and clocking in shift mode, not their timing, which is left to
+  static timing in the `shift` mode.
+- The scan stitcher gives the net it adds for a flop with an open output
+  the same name for every such flop in a chain, so a second one in a chain
+  would stop the stitch. No flop has an open output today.
+- The cell count is about twice the estimate (the transform alone is about
+  33,000 cells; runs/r01_trial_synthesis.rst).
 
 ## Using the repository
 
