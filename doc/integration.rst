@@ -210,10 +210,11 @@ Sign-off, workload activity, TT        1.48% of 0.7 V   2.22% of 0.7 V   F1R, e5
 activity (estimate)
 =====================================  ===============  ===============  ============
 
-F1R's worst drop, 15.6 mV, is also within the 18.9 mV budget. The rails
-now reach the M5 straps through single-cut stacks (commit 3c243a2), and no
-run has measured the IR drop of that grid. Run F2's partial sign-off left
-out power and IR.
+F1R's worst drop, 15.6 mV, is also within the 18.9 mV budget. Run F2's
+partial sign-off left out power and IR. Run F3 tried single-cut stacks from
+the rails to the M5 straps, and ``make ir`` on its placement read about a
+third more drop with them (VDD 5.10% against 3.78%, VSS 4.75% against 3.59%
+of 0.63 V, estimates), so the grid keeps its three-cut stacks.
 
 Power
 -----

@@ -106,8 +106,16 @@ Open:
 
 - Neither level is signed off, and no full sign-off run of F3 has been
   made. Run F3's routing was not finished inside this round.
-- The single-cut rail stacks cost about a third more drop on the placed
-  estimate; whether sign-off's IR stays under 3% on F3 is not yet measured.
+- Run F3 was built with the single-cut rail stacks, which cost about a third
+  more drop on the placed estimate, and its spare cells' supply pins are
+  open (fixed for the next build in f2ee67e), so its sign-off run will need
+  the next build or a scripted fix.
+- The placed IR estimate reads over 3% even with three-cut stacks (VDD
+  3.78%, VSS 3.59% at SS on F3's placement, default activity), though
+  sign-off measured 1.48% and 2.22% on F1.
+- The cause of the first-pass routing violations (mostly M2 end-of-line
+  keep-out in the dense logic) is not found; routing time is still about
+  three hours.
 - Detailed routing still needs about 37 GB on eight threads, which leaves no
   room for a second run beside it.
 - The late change has not been applied to a routed database, so its
