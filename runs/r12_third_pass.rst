@@ -136,6 +136,10 @@ Pass                       F3 violations       F2 violations
 first (0)                  28,701 (63 min)     27,569 (52 min)
 second (1)                 4,501 (75 min)      3,805 (66 min)
 third (2)                  3,314 (45 min)      2,667 (39 min)
+fourth (3)                 81 (19 min)         56 (18 min)
+then                       13, 7, 7, 0         4, 4, 0
+Stage                      3 h 47 min,         3 h 14 min,
+                           39.8 GB peak        41.5 GB peak
 =========================  ==================  ==================
 
 ::
@@ -146,7 +150,7 @@ third (2)                  3,314 (45 min)      2,667 (39 min)
     [INFO DRT-0199]   Number of violations = 4501.
     [INFO DRT-0267] cpu time = 09:26:20, elapsed time = 01:14:57, memory = 36823.51 (MB), peak = 39769.53 (MB)
 
-The single-cut stacks did not help: the first pass met 8,592 M2
+The router ended clean. The single-cut stacks did not help: the first pass met 8,592 M2
 end-of-line keep-out violations (F2: 8,277), and more were left after the
 second. The M3 pads of the stacks were not what held the router back, or
 not alone, and the cut cost a third more drop. The grid is back to
@@ -154,3 +158,35 @@ three-cut stacks for the next build (commit 2818434). The cause of the
 first-pass violations, M2 end-of-line at pin access in the dense logic,
 is still open, as is the memory: the router held about 37 GB on eight
 threads in both runs.
+
+Final stage and the flow's routed timing
+----------------------------------------
+
+Fill, the final netlist, the SPEF and the GDS followed. The flow's own
+routed timing (`make final-timing`, scripts/report_final.tcl, extracted
+parasitics) met setup and hold in both modes at both corners:
+
+::
+
+    final_timing func  slow setup WNS      5.0 ps TNS        0.0 ps  hold WNS      6.7 ps TNS        0.0 ps
+    final_timing func  fast setup WNS    288.8 ps TNS        0.0 ps  hold WNS      9.1 ps TNS        0.0 ps
+    final_timing shift slow setup WNS    632.8 ps TNS        0.0 ps  hold WNS     10.8 ps TNS        0.0 ps
+    final_timing shift fast setup WNS    753.2 ps TNS        0.0 ps  hold WNS     10.2 ps TNS        0.0 ps
+
+Setup at SS is thinner than F2's sign-off figure (+18.1 ps), so sign-off's
+OCV may leave it short, in which case ``make signoff`` runs the repair round.
+
+The worst setup path ends at ``u_assembly/look[6]``. The final report's own
+drop analysis, with the flow's sources and default activity at SS, read
+4.33% on VDD and 4.23% on VSS; it is not sign-off's method (bump feed
+points, workload activity, TT), which F3 has not reached.
+
+Not run
+-------
+
+The sign-off run of ``make signoff`` started after the final timing and was
+ended with this round, so F3 has no sign-off figures: no extracted slew and
+load, clock-pin slew, port-register skew, DRC, LVS, sign-off IR, rtl or
+equivalence, and none of the own checks on the routed database
+(scan shift, clock report, flat timing). The database also carries the
+spares' open supply pins.

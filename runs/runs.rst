@@ -270,13 +270,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - 45.4% placed
      - r12_third_pass.rst
-   * - F3, routing
+   * - F3, routed
      - 3c243a2
-     - detailed routing, three passes (still running at the end of the round)
-     - n/a
-     - n/a
-     - n/a
+     - detailed routing, fill, GDS; the flow's routed timing (no sign-off run)
+     - 0 (+5.0)
      - 0
-     - 3,314 (router, after pass 3)
+     - +6.7, FF +9.1
+     - 0
+     - 0 (router)
      - n/a
      - r12_third_pass.rst
