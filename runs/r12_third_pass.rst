@@ -181,12 +181,51 @@ drop analysis, with the flow's sources and default activity at SS, read
 4.33% on VDD and 4.23% on VSS; it is not sign-off's method (bump feed
 points, workload activity, TT), which F3 has not reached.
 
-Not run
--------
+Sign-off run, cut off (F3S)
+---------------------------
 
-The sign-off run of ``make signoff`` started after the final timing and was
-ended with this round, so F3 has no sign-off figures: no extracted slew and
-load, clock-pin slew, port-register skew, DRC, LVS, sign-off IR, rtl or
-equivalence, and none of the own checks on the routed database
-(scan shift, clock report, flat timing). The database also carries the
-spares' open supply pins.
+``make signoff`` went on to ``signoff run signoff/vpc.toml -j 8`` at the end
+of the round, and the stop ended it before its last groups. Its log up to
+then:
+
+::
+
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  placement    4 of 4 items passed, 102 s
+    PASS  bench        15 of 15 items passed, 109 s
+    PASS  design       14 of 14 items passed, 118 s
+    FAIL  grid         6 of 7 items passed, 158 s
+            fail pins: 78 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_smallprim_lane0_7/VDD, ...
+    PASS  coverage     6 of 6 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 222 s
+    PASS  crossings    8 of 8 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 512 s
+    PASS  electrical   13 of 13 items passed, 512 s
+    PASS  slack        36 of 36 items passed, 515 s
+    PASS  corners      11 of 11 items passed, 515 s
+    PASS  lvs          7 of 7 items passed, 561 s
+    PASS  macros       15 of 15 items passed, 609 s
+
+Worst slack read from the run's timing reports (timing/MODE/CORNER/setup.rpt
+and hold.rpt), in ps:
+
+======  ======  ==========  ==========
+Mode    Corner  Setup       Hold
+======  ======  ==========  ==========
+func    SS      +5.0        +6.1
+func    TT      +213.0      +10.9
+func    FF      +289.6      +9.6
+shift   SS      +632.8      +6.1
+shift   TT      +711.8      +10.9
+shift   FF      +753.2      +9.6
+======  ======  ==========  ==========
+
+Setup, hold, slew and load pass at every corner in both modes, as do
+equivalence, LVS and the crossings. The grid fails only on the spares'
+open supply pins, fixed for the next build. The groups still running at the
+stop (among them clocks, rtl, ir, drc, power, gatesim, mutants and routing)
+have no result, so the clock-pin slew, the rtl registers, the sign-off IR
+and DRC of F3 are not known, and none of the own checks ran on the routed
+database (scan shift, clock report, flat timing). The run wrote no
+report.json, so nothing was recorded.

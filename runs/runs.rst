@@ -280,3 +280,13 @@ were made between commits; their RTL is described in the record.
      - 0 (router)
      - n/a
      - r12_third_pass.rst
+   * - F3S
+     - 3c243a2
+     - sign-off run of F3, cut off before its last groups
+     - 0 (+5.0)
+     - 0
+     - +6.1, FF +9.6
+     - 0
+     - not reached
+     - n/a
+     - r12_third_pass.rst

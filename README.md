@@ -41,8 +41,10 @@ then `make signoff`) with the fenced regions, the tree stage and single-cut
 rail stacks; runs/r12_third_pass.rst. It routed clean, and the flow's
 own routed timing meets setup and hold in both modes (SS setup +5.0 ps,
 hold +6.7 ps; FF hold +9.1 ps), with the hold buffers cut from 11,707 to 6,513.
-Its sign-off run had only just started when this round ended, so F3 has no
-sign-off figures yet, and the last ones remain F2P's and F1R's. The single-cut
+Its sign-off run was cut off by the end of the round (F3S): slack (setup
++5.0 ps at SS, hold +6.1 ps), electrical, equiv, lvs, crossings, bench and
+coverage passed, grid failed on the spare cells' open supply pins (fixed
+for the next build), and the clocks, rtl, ir and drc groups gave no result. The single-cut
 stacks gained nothing in routing and cost a third more drop, so the grid is
 back to three-cut stacks for the next build.
 
@@ -50,17 +52,17 @@ back to three-cut stacks for the next build.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3: not run yet | F1R, e511569; F2P, 980ea9b |
-| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow: +20.5 ps after the tree and +20.1 ps after global route with the 20 ps margin (estimates), +5.0 ps routed and extracted (`make final-timing`) | F2P, 980ea9b; F3, 3c243a2 |
-| Hold, SS and FF, both modes | >= 0 | F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow, routed and extracted: `func` SS +6.7 ps, FF +9.1 ps; `shift` SS +10.8 ps, FF +10.2 ps | F2P, 980ea9b; F3, 3c243a2 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3S (cut off before its last groups): 14 groups passed (slack, electrical, equiv, lvs, crossings, bench, coverage among them), grid failed (78 open supply pins on the spares); clocks, rtl, ir, drc and the rest gave no result | F1R, e511569; F2P, 980ea9b; F3S, 3c243a2 |
+| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F3S: +5.0 ps (TT +213.0, FF +289.6). F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow: +20.5 ps after the tree and +20.1 ps after global route with the 20 ps margin (estimates), +5.0 ps routed and extracted (`make final-timing`) | F2P, 980ea9b; F3, 3c243a2 |
+| Hold, SS and FF, both modes | >= 0 | F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes. F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow, routed and extracted: `func` SS +6.7 ps, FF +9.1 ps; `shift` SS +10.8 ps, FF +10.2 ps | F2P, 980ea9b; F3, 3c243a2 |
 | Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F2, 980ea9b |
-| Slew and capacitance | Liberty and SDC limits | F2P: met (worst slew 304 ps at FF against 320) | F2P, 980ea9b |
+| Slew and capacitance | Liberty and SDC limits | F3S: electrical passed, 13 of 13 items. F2P: met (worst slew 304 ps at FF against 320) | F3S, 3c243a2; F2P, 980ea9b |
 | Clock-pin slew | <= 60 ps at TT | F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
 | Port registers against the clock mean | within 30 ps at SS and FF | F2: `clk` -43.7 ps (SS, extracted), over. F3 tree stage: -14.8 to +14.8 ps with 5 delay buffers (placement parasitics, an estimate) | F2, 980ea9b; F3, 3c243a2 |
 | First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 violations in the first pass (8,277 M2 end-of-line), routing stage 3 h 14 min, 41.5 GB | F3, 3c243a2; F2, 980ea9b |
 | Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3, 3c243a2 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
-| rtl and equivalence | pass | F1R: equiv passed; F2P: rtl 2 registers off (constant in a register, RTL changed in a5678e5; yosys equivalence of the change 25,761 of 25,761) | F1R, e511569; F2P, 980ea9b |
+| rtl and equivalence | pass | F3S: equiv passed, rtl not reached. F1R: equiv passed; F2P: rtl 2 registers off (constant in a register, RTL changed in a5678e5; yosys equivalence of the change 25,761 of 25,761) | F1R, e511569; F2P, 980ea9b |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
 | Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
 | Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
@@ -104,8 +106,9 @@ Closed in this round:
 
 Open:
 
-- Neither level is signed off, and no full sign-off run of F3 has been
-  made: F3's ended with this round, just after its routing and final stage.
+- Neither level is signed off. F3's sign-off run was cut off by the end of
+  the round, so its clocks, rtl, ir and drc groups and the own checks on the
+  routed database have no result.
 - Run F3 was built with the single-cut rail stacks, which cost about a third
   more drop on the placed estimate, and its spare cells' supply pins are
   open (fixed for the next build in f2ee67e), so its sign-off run will need
