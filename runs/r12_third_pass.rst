@@ -206,6 +206,11 @@ then:
     PASS  corners      11 of 11 items passed, 515 s
     PASS  lvs          7 of 7 items passed, 561 s
     PASS  macros       15 of 15 items passed, 609 s
+    PASS  exceptions   3 of 3 items passed, 1163 s
+    PASS  constrained  19 of 19 items passed, 1163 s
+    FAIL  clocks       16 of 17 items passed, 1163 s
+            fail pending/slew/*: nothing fails under the pending row vpc:clocks:slew/*: remove the row
+    PASS  sdc          21 of 21 items passed, 1166 s
 
 Worst slack read from the run's timing reports (timing/MODE/CORNER/setup.rpt
 and hold.rpt), in ps:
@@ -222,10 +227,12 @@ shift   FF      +753.2      +9.6
 ======  ======  ==========  ==========
 
 Setup, hold, slew and load pass at every corner in both modes, as do
-equivalence, LVS and the crossings. The grid fails only on the spares'
-open supply pins, fixed for the next build. The groups still running at the
-stop (among them clocks, rtl, ir, drc, power, gatesim, mutants and routing)
-have no result, so the clock-pin slew, the rtl registers, the sign-off IR
-and DRC of F3 are not known, and none of the own checks ran on the routed
+equivalence, LVS and the crossings. The clocks group now meets the
+clock-pin slew limit and the port skew: its one failure is the pending row
+for the slew, which nothing fails under any more, so the row is removed.
+The grid fails only on the spares' open supply pins, fixed for the next
+build. The groups still running at the stop (among them rtl, ir, drc,
+power, gatesim, mutants and routing) have no result, so the rtl registers,
+the sign-off IR and DRC of F3 are not known, and none of the own checks ran on the routed
 database (scan shift, clock report, flat timing). The run wrote no
 report.json, so nothing was recorded.

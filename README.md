@@ -43,8 +43,10 @@ own routed timing meets setup and hold in both modes (SS setup +5.0 ps,
 hold +6.7 ps; FF hold +9.1 ps), with the hold buffers cut from 11,707 to 6,513.
 Its sign-off run was cut off by the end of the round (F3S): slack (setup
 +5.0 ps at SS, hold +6.1 ps), electrical, equiv, lvs, crossings, bench and
-coverage passed, grid failed on the spare cells' open supply pins (fixed
-for the next build), and the clocks, rtl, ir and drc groups gave no result. The single-cut
+coverage passed, clocks met the clock-pin slew and port skew limits (its
+one failure was the now stale pending row), grid failed on the spare
+cells' open supply pins (fixed for the next build), and the rtl, ir and drc
+groups gave no result. The single-cut
 stacks gained nothing in routing and cost a third more drop, so the grid is
 back to three-cut stacks for the next build.
 
@@ -52,13 +54,13 @@ back to three-cut stacks for the next build.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3S (cut off before its last groups): 14 groups passed (slack, electrical, equiv, lvs, crossings, bench, coverage among them), grid failed (78 open supply pins on the spares); clocks, rtl, ir, drc and the rest gave no result | F1R, e511569; F2P, 980ea9b; F3S, 3c243a2 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3S (cut off before its last groups): 14 groups passed (slack, electrical, equiv, lvs, crossings, bench, coverage among them), clocks met (only its stale pending row for the clock-pin slew failed), grid failed (78 open supply pins on the spares); rtl, ir, drc and the rest gave no result | F1R, e511569; F2P, 980ea9b; F3S, 3c243a2 |
 | Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F3S: +5.0 ps (TT +213.0, FF +289.6). F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow: +20.5 ps after the tree and +20.1 ps after global route with the 20 ps margin (estimates), +5.0 ps routed and extracted (`make final-timing`) | F2P, 980ea9b; F3, 3c243a2 |
 | Hold, SS and FF, both modes | >= 0 | F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes. F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow, routed and extracted: `func` SS +6.7 ps, FF +9.1 ps; `shift` SS +10.8 ps, FF +10.2 ps | F2P, 980ea9b; F3, 3c243a2 |
 | Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F2, 980ea9b |
 | Slew and capacitance | Liberty and SDC limits | F3S: electrical passed, 13 of 13 items. F2P: met (worst slew 304 ps at FF against 320) | F3S, 3c243a2; F2P, 980ea9b |
-| Clock-pin slew | <= 60 ps at TT | F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
-| Port registers against the clock mean | within 30 ps at SS and FF | F2: `clk` -43.7 ps (SS, extracted), over. F3 tree stage: -14.8 to +14.8 ps with 5 delay buffers (placement parasitics, an estimate) | F2, 980ea9b; F3, 3c243a2 |
+| Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
+| Port registers against the clock mean | within 30 ps at SS and FF | F3S: sign-off's port-skew items passed (`make clock-report` not run on F3). F2: `clk` -43.7 ps (SS, extracted), over. F3 tree stage: -14.8 to +14.8 ps with 5 delay buffers (placement parasitics, an estimate) | F2, 980ea9b; F3, 3c243a2 |
 | First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 violations in the first pass (8,277 M2 end-of-line), routing stage 3 h 14 min, 41.5 GB | F3, 3c243a2; F2, 980ea9b |
 | Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3, 3c243a2 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
@@ -107,7 +109,7 @@ Closed in this round:
 Open:
 
 - Neither level is signed off. F3's sign-off run was cut off by the end of
-  the round, so its clocks, rtl, ir and drc groups and the own checks on the
+  the round, so its rtl, ir and drc groups and the own checks on the
   routed database have no result.
 - Run F3 was built with the single-cut rail stacks, which cost about a third
   more drop on the placed estimate, and its spare cells' supply pins are
