@@ -41,13 +41,16 @@ ECO_OLD_UNITS = $(ECO_OBJECTS)/eco_units_frozen.txt
 ECO_NEW_UNITS = $(ECO_OBJECTS)/eco_units_patched.txt
 ECO_CONES = $(ECO_OBJECTS)/eco_cones
 
-# The round starts from the routed database that the flow's final stage reads,
+# The round starts from the signed-off level (the repair round's variant where it
+# has a final database), from the routed database that the final stage reads,
 # fillers included, with the parasitics that the final stage extracted from it.
 # With ECO_START_SPEF empty, every net is estimated from placement instead.
+FROZEN_VARIANT ?= $(if $(wildcard $(REPAIR_RESULTS)/6_final.odb),$(REPAIR_VARIANT),$(FLOW_VARIANT))
+FROZEN_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(FROZEN_VARIANT)
 ECO_FROZEN_NETLIST ?= $(RESULTS)/1_2_yosys.v
-ECO_START_ODB ?= $(RESULTS)/5_route.odb
-ECO_START_SDC ?= $(RESULTS)/5_route.sdc
-ECO_START_SPEF ?= $(RESULTS)/6_final.spef
+ECO_START_ODB ?= $(FROZEN_RESULTS)/5_route.odb
+ECO_START_SDC ?= $(FROZEN_RESULTS)/5_route.sdc
+ECO_START_SPEF ?= $(FROZEN_RESULTS)/6_final.spef
 
 # Margins as in the repair round, in ps, and the memory that detailed routing of
 # the whole level needs in GB
@@ -61,7 +64,7 @@ ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF
   VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VPC_ECO_MIN_FREE_GB=$(ECO_MIN_FREE_GB)
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco-round eco eco-dry eco-signoff
+.PHONY: eco-synth eco-round eco eco-dry eco-signoff eco-macros eco-macros-bad
 
 # Synthesize the patched RTL with the frozen flow's synthesis
 eco-synth: eco-sources
@@ -94,6 +97,24 @@ eco: eco-synth
 eco-dry: eco-synth
 	$(MAKE) --no-print-directory eco-round ECO_DRY=1
 
-# The sign-off command on the late change (most of an hour)
+# The sign-off command on the late change (most of an hour), with [frozen] against
+# the level that the round started from
+ECO_OUT = $(SIGNOFF_OUT)/eco
+
 eco-signoff:
-	signoff run signoff/vpc_eco.toml -j $(ECO_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco
+	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_OUT)
+
+# The sixteen SRAMs keep their origin, orientation and status through the round
+ECO_MACRO_DIR = $(CURDIR)/build/targets/eco_macros
+ECO_MACRO_CHECK = $(OPENROAD_PYTHON) scripts/check_frozen_macros.py -- --start $(FROZEN_RESULTS)/6_final.odb
+
+eco-macros:
+	mkdir -p $(ECO_MACRO_DIR)
+	@$(call run_logged,$(ECO_MACRO_CHECK) --changed $(ECO_RESULTS)/6_final.odb,$(ECO_MACRO_DIR)/check,^SRAM placement: PASS)
+
+# One SRAM of the round's database mirrored must fail
+eco-macros-bad:
+	rm -rf $(ECO_MACRO_DIR)/bad && mkdir -p $(ECO_MACRO_DIR)/bad
+	$(ECO_MACRO_CHECK) --changed $(ECO_RESULTS)/6_final.odb --make-bad $(ECO_MACRO_DIR)/bad/mirrored.odb
+	@$(call expect_fail,$(ECO_MACRO_CHECK) --changed $(ECO_MACRO_DIR)/bad/mirrored.odb,$(ECO_MACRO_DIR)/bad/mirrored,^SRAM placement: FAIL$(comma) mismatches against the frozen database: 1$$)
+	rm -f $(ECO_MACRO_DIR)/bad/mirrored.odb

@@ -2,8 +2,8 @@
 
 SCAN_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 SCAN_DIR = $(CURDIR)/build/scan
-NETLIST ?= $(RESULTS)/6_final.v
-CHAINS ?= $(REPORTS)/scan_chains.txt
+NETLIST ?= $(JUDGED_RESULTS)/6_final.v
+CHAINS ?= $(JUDGED_CHAINS)
 SCAN_TIMEOUT ?= 3600
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --timeout $(SCAN_TIMEOUT)
 SCAN_FAULTS = cut swap

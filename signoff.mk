@@ -8,16 +8,32 @@ JUDGED_OUT ?= $(FULL_OUT)
 JUDGED_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(JUDGED_VARIANT)
 JUDGED_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(JUDGED_VARIANT),$(ORFS))
 FINAL_ODB = $(JUDGED_RESULTS)/6_final.odb
+# The repair round keeps the chains' order and writes no list of them
+JUDGED_CHAINS = $(firstword $(wildcard $(BUILD_DIR)/reports/asap7/vpc/$(JUDGED_VARIANT)/scan_chains.txt) $(REPORTS)/scan_chains.txt)
 OWN_DIR = $(CURDIR)/build/own
 
-.PHONY: signoff signoff-run own-checks power-sources power-sources-check final-timing \
+.PHONY: signoff signoff-frozen signoff-eco release signoff-run own-checks power-sources power-sources-check final-timing \
   clock-report clock-report-fault flat-sta flat-sta-fault image-routed repair repair-dry repair-signoff
 
-# Build the level from its sources to GDS, then judge it. Where the sign-off run
-# finds setup, hold, slew or load misses, the repair round on the routed database
-# follows, and its result is judged and checked instead. Every step runs, and the
+# Both levels from their sources: the frozen level to GDS and its sign-off, the
+# late change as a round on it, then the views of both. Every step runs, and the
 # target fails at the end if any of them failed.
 signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-frozen || failed="$$failed signoff-frozen"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO_VARIANT) || failed="$$failed views-eco"; \
+	if [ -z "$$failed" ] && ! grep -q '[^[:space:]]' signoff/pending; then \
+	  $(MAKE) --no-print-directory release || failed="$$failed release"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED in$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and their views, every step passed"
+
+# Build the frozen level from its sources to GDS, then judge it. Where the sign-off
+# run finds setup, hold, slew or load misses, the repair round on the routed
+# database follows, and its result is judged and checked instead.
+signoff-frozen:
 	$(MAKE) finish
 	$(MAKE) final-timing
 	failed=""; variant=$(FLOW_VARIANT); out=$(FULL_OUT); \
@@ -32,8 +48,29 @@ signoff:
 	for step in power-sources-check own-checks; do \
 	  $(MAKE) --no-print-directory $$step JUDGED_VARIANT=$$variant JUDGED_OUT=$$out || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAILED in$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-frozen: FAILED in$$failed"; exit 1; fi; \
+	echo "make signoff-frozen: every step passed"
+
+# The late change on the signed-off level, its sign-off, the SRAM placement against
+# the frozen level, and the own checks that judge a routed database
+signoff-eco:
+	$(MAKE) --no-print-directory eco
+	failed=""; \
+	$(MAKE) --no-print-directory eco-signoff; \
+	grep -q '"verdict": "PASS"' $(ECO_OUT)/report.json || failed="$$failed eco-signoff"; \
+	for step in eco-macros eco-macros-bad \
+	  "check-targets VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT)" \
+	  "check-targets-bad VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT)" \
+	  scan-shift scan-shift-fault clock-report clock-report-fault flat-sta flat-sta-fault; do \
+	  $(MAKE) --no-print-directory $$step JUDGED_VARIANT=$(ECO_VARIANT) JUDGED_OUT=$(ECO_OUT) || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: FAILED in$$failed"; exit 1; fi; \
+	echo "make signoff-eco: every step passed"
+
+# The release bars on both levels, once nothing is pending, with the figures recorded
+release:
+	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
+	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes
 signoff-run:

@@ -3,6 +3,11 @@ include = ["signoff/vpc_eco.limits.toml", "signoff/vpc.power.toml"]
 design = "eco/design.json"
 patience = 4
 
+# The level that the round started from: lanes2, or lanes2_repair where the
+# frozen level took the repair round
+[vars]
+frozen = "lanes2"
+
 # The patched RTL is synthesized again with the frozen script; the layout is the
 # ECO round on the frozen routed database
 [files]
@@ -13,7 +18,7 @@ gds = "build/flow/results/asap7/vpc/lanes2_eco/6_final.gds"
 # The ECO keeps the frozen die, pins and every placed cell outside the changed units.
 # SRAM placement is part of placement.
 [frozen]
-start = "build/flow/results/asap7/vpc/lanes2/6_final.odb"
+start = "build/flow/results/asap7/vpc/$frozen/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   # Second stage of each small-primitive test, replaced by the four-sample test
