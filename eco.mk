@@ -52,11 +52,14 @@ ECO_START_ODB ?= $(FROZEN_RESULTS)/5_route.odb
 ECO_START_SDC ?= $(FROZEN_RESULTS)/5_route.sdc
 ECO_START_SPEF ?= $(FROZEN_RESULTS)/6_final.spef
 
-# Margins as in the repair round, in ps, and the memory that detailed routing of
-# the whole level needs in GB
+# Margins as in the repair round, in ps
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
-ECO_MIN_FREE_GB ?= 14
+
+# Free memory in GB that the round's detailed routing needs. The router works
+# through the whole die even for a few thousand nets: in run E5 it held 31 GB on
+# four threads 17 minutes into its first pass, as much as a full route.
+ECO_MIN_FREE_GB ?= 40
 ECO_DRY ?= 0
 ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF=$(ECO_START_SPEF) \
   VPC_ECO_OLD_UNITS=$(ECO_OLD_UNITS) VPC_ECO_NEW_UNITS=$(ECO_NEW_UNITS) \

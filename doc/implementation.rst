@@ -26,9 +26,25 @@ Target          What it builds
 ``finish``      The final netlist, SPEF, timing reports and the GDS
 ==============  =============================================================
 
-``make signoff`` runs all of these from a clean checkout, then the flow's own
-routed timing, the sign-off command and the project's own checks. It takes
-several hours on eight threads and is not part of CI.
+``make signoff`` builds and judges both levels from a clean checkout. It is
+not part of CI, and it takes most of a working day on eight threads, about
+four hours of it in detailed routing. It runs these steps in order, and each
+step runs even where an earlier one failed:
+
+=====================  ======================================================
+Step                   What it does
+=====================  ======================================================
+``signoff-frozen``     The stages above to GDS, the flow's routed timing, the
+                       sign-off command on ``vpc``, the repair round where
+                       that run needs it, and the own checks
+``signoff-eco``        ``make eco`` on the signed-off variant, the sign-off
+                       command on ``vpc_eco`` with ``[frozen]`` against that
+                       variant, the SRAM placement check and the own checks
+                       that judge a routed database
+``views``              The hand-off views of both levels
+``release``            ``signoff run --release --record`` on both levels, only
+                       when signoff/pending is empty
+=====================  ======================================================
 
 Small-primitive regions
 -----------------------
@@ -211,7 +227,15 @@ repairs the changed nets, and routes them incrementally. The flow's fill,
 final netlist, SPEF and GDS follow (``do-finish``, ``do-gds``), and
 reports/asap7/vpc/lanes2_eco/eco_counts.txt gives the edit counts under the
 names of the level's goals. ``make eco-dry`` stops before routing. The
-round stops before detailed routing when less than 14 GB of memory is free.
+round stops before detailed routing when less than 40 GB of memory is free,
+because the router works through the whole die even for the few thousand
+nets of the round and needs about as much memory as a full route.
+
+The sign-off command's ``[frozen]`` table keeps the outline, the pins, their
+order and the placement of every cell outside the four changed units.
+``make eco-macros`` compares the sixteen SRAMs of both databases by origin,
+orientation and placement status (scripts/check_frozen_macros.py), and
+``make eco-macros-bad`` must see a copy with one SRAM mirrored fail.
 
 Hand-off views
 --------------
