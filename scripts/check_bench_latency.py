@@ -29,7 +29,7 @@ BACKPRESSURE_PASSES = (
 
 # Passes that run with prompt setup credits and clip_ready high
 FREE_PASSES = (
-    re.compile(r"^workload$"),
+    re.compile(r"^workload( without polls| with status polls)?$"),
     re.compile(r"^mix(_front|_nocull)?$"),
     re.compile(r"^clip_(strip|burst), clip_ready high$"),
     re.compile(r"^release$"),
