@@ -61,6 +61,21 @@ later on the unit's internal nets join the group before each legalization
 (flow/lib/region_members.tcl), and a scan flop swapped in at the floorplan
 keeps its region.
 
+About 2,200 cells of other units lie inside the boxes once the regions are
+centred. They are unplaced and placed again by an incremental, timing-driven
+global placement, with each region held as a placement blockage and its cells
+fixed meanwhile, because the placer diverges on regions this small. Left to
+the legalizer, they were pushed onto the strip between the regions and the
+east core edge, whose density rose to 0.93 and where the router met most
+violations (run F3).
+
+Placement pads the multi-input AND-OR and OR-AND gates (OA211x2, AO32x1,
+AO221x1, AO222x2, OA222x2) by a site on each side (flow/lib/padding.tcl), since
+their M2 pins drew over a third of the router's violations on F3. The
+legalizer keeps padding only for its session, so each stage that legalizes
+sets it again: detailed placement, the clock tree stage, global routing and the
+repair and late-change rounds.
+
 Spare gates for a metal-only change are placed in each region and beside the
 register block: twelve gates (NAND2, NOR2, INV, BUF, AND2, OR2, AOI22,
 OAI22, XOR2) and a tie cell a set, inputs tied low and outputs open, held

@@ -89,6 +89,7 @@ proc round_legalize {} {
       lappend locked $inst
     }
   }
+  source $::env(VPC_LIB_DIR)/padding.tcl
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -58,7 +58,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(VPC_FLOW_DIR)/place.tcl
 export VPC_LIB_DIR
-export PRE_DETAIL_PLACE_TCL = $(VPC_LIB_DIR)/region_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(VPC_FLOW_DIR)/place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(VPC_FLOW_DIR)/place_detail.tcl
 
 # Both corners in every stage after synthesis, so that timing repair sees hold at

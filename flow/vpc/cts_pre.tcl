@@ -1,5 +1,8 @@
 # Blackfish-VPC clock tree hook, before the tree
 
+# Pad the multi-input gates for the legalizations of this stage
+source $::env(VPC_LIB_DIR)/padding.tcl
+
 # Estimate clock wires on M5, which is close to the M4 to M7 layers they are routed on
 set_wire_rc -clock -layer M5
 

@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# Pad the multi-input gates for the legalization after repair
+source $::env(VPC_LIB_DIR)/padding.tcl

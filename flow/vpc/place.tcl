@@ -83,6 +83,77 @@ foreach region [$block getRegions] {
     [expr {$bottom / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Spread the other cells that the moved regions now cover. Left to the legalizer in
+# run F3, 1,569 of them were pushed onto the strip east of the regions, which rose
+# to 0.88 to 0.97 density and held the worst routing bins of the die. The placer
+# places unplaced cells incrementally and spreads the rest around them, but it
+# diverges on these small regions (GPL-0305), so each region is held as a
+# blockage with its cells fixed while the others are placed again. Without its
+# timing mode the spread cost 27 ps of placed slack on run F3's placement; with
+# it the slack rose from -23.2 to +32.3 ps.
+proc vpc_region_intruders {block boxes} {
+  set found {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" &&
+          $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+set fences {}
+set boxes {}
+set blockages {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend boxes $coords
+  lappend fences [list [$group getName] [$region getName] $coords [$group getInsts]]
+}
+set intruders [vpc_region_intruders $block $boxes]
+foreach fence $fences {
+  lassign $fence group_name region_name coords members
+  foreach inst $members {
+    $inst setPlacementStatus FIRM
+  }
+  odb::dbGroup_destroy [$block findGroup $group_name]
+  odb::dbRegion_destroy [$block findRegion $region_name]
+  lappend blockages [odb::dbBlockage_create $block {*}$coords]
+}
+foreach inst $intruders {
+  $inst setPlacementStatus NONE
+}
+set spread_args [list -incremental -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend spread_args -timing_driven
+}
+global_placement {*}$spread_args
+puts "Placement: [llength $intruders] other cells in the regions placed again,\
+  [llength [vpc_region_intruders $block $boxes]] left inside"
+
+# Fence the regions again
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach fence $fences {
+  lassign $fence group_name region_name coords members
+  set region [odb::dbRegion_create $block $region_name]
+  odb::dbBox_create $region {*}$coords
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $group_name]
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
+    $region addInst $inst
+    $group addInst $inst
+  }
+}
+
 # Place spare gates for a metal-only change: one set in each region and one
 # beside the register block. Their inputs are tied low and their outputs open.
 proc place_spares {block name x y group} {
