@@ -290,3 +290,53 @@ were made between commits; their RTL is described in the record.
      - not reached
      - n/a
      - r12_third_pass.rst
+   * - F3R
+     - 3c243a2
+     - sign-off groups rtl, ir, drc, power, gatesim, mutants, routing of F3
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (drc deck)
+     - n/a
+     - r13_fourth_pass.rst
+   * - F3O
+     - 3c243a2
+     - own checks on F3's routed level (clock report, scan shift, Vt, latency)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r13_fourth_pass.rst
+   * - E5
+     - e3dd5ba on F3
+     - late change's round on F3's routed level, stopped in detailed routing
+     - 0 (+5.0)
+     - 0
+     - +10.9, FF +5.8
+     - n/a
+     - not reached
+     - n/a
+     - r13_fourth_pass.rst
+   * - F6a, F6b, F6c
+     - working tree
+     - placement: padding; padding and region spread; both, spread timing-driven
+     - +21.0, -52.3, +50.7
+     - 0, -3,583, 0
+     - n/a
+     - n/a
+     - n/a
+     - 45.40% placed (F6c)
+     - r13_fourth_pass.rst
+   * - F5
+     - f049b4f
+     - clean make signoff, routing when the round ended
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 28,732 after the first pass
+     - n/a
+     - r13_fourth_pass.rst

@@ -38,94 +38,108 @@ stalled cycle (495 with the old RTL).
 
 Run F3 builds that RTL from a clean checkout (commit 3c243a2, `make synth`
 then `make signoff`) with the fenced regions, the tree stage and single-cut
-rail stacks; runs/r12_third_pass.rst. It routed clean, and the flow's
-own routed timing meets setup and hold in both modes (SS setup +5.0 ps,
-hold +6.7 ps; FF hold +9.1 ps), with the hold buffers cut from 11,707 to 6,513.
-Its sign-off run was cut off by the end of the round (F3S): slack (setup
-+5.0 ps at SS, hold +6.1 ps), electrical, equiv, lvs, crossings, bench and
-coverage passed, clocks met the clock-pin slew and port skew limits (its
-one failure was the now stale pending row), grid failed on the spare
-cells' open supply pins (fixed for the next build), and the rtl, ir and drc
-groups gave no result. The single-cut
-stacks gained nothing in routing and cost a third more drop, so the grid is
-back to three-cut stacks for the next build.
+rail stacks; runs/r12_third_pass.rst. It routed clean, and its sign-off run
+was cut off by the end of a round (F3S); its last seven groups ran alone in
+this round (F3R, runs/r13_fourth_pass.rst). Between them every group of the
+sign-off command passed on F3 except grid and ir, which fail on the 39 spare
+cells' open supply pins (fixed at placement since commit f2ee67e), and two
+stale pending rows, now removed. Setup and hold are met at every corner in
+both modes (SS setup +5.0 ps, hold +6.1 ps), drc, lvs, routing, gatesim,
+equivalence and rtl pass. No single run gave this, so F3 is not signed off.
+The own checks on F3's routed level pass: port registers within 28.1 ps of
+the clock mean (limit 30), scan shift through all eight chains, SLVT 11.44%;
+the bench latency check passes once it knows the `status_poll` run.
+
+The late change's round ran on F3's routed database (E5): 2,550 cells
+added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
+goals, and setup and hold repaired back to the frozen figures. Its detailed
+routing was stopped to keep a full route beside it alive, since the router
+needs about 31 GB or more even for the round, so `vpc_eco` has no layout
+yet. Run F5, a clean `make signoff` of commit f049b4f, was routing when this
+round ended.
 
 ### vpc (frozen RTL)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F1R: SIGNOFF FAIL, 24 groups passed (drc, lvs, routing, gatesim, equiv, structure, crossings, power, ir among them), open: slack, electrical, clock-pin slew, rtl. F2P (slack, electrical, clocks, rtl only): setup, hold and slew met; clock-pin slew and two rtl registers open. F3S (cut off before its last groups): 14 groups passed (slack, electrical, equiv, lvs, crossings, bench, coverage among them), clocks met (only its stale pending row for the clock-pin slew failed), grid failed (78 open supply pins on the spares); rtl, ir, drc and the rest gave no result | F1R, e511569; F2P, 980ea9b; F3S, 3c243a2 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F3S and F3R together (two partial runs, so no verdict): every group passed but grid and ir (78 open supply pins on the 39 spares) and the two stale pending rows. F1R: SIGNOFF FAIL, 24 groups passed, open: slack, electrical, clock-pin slew, rtl | F3S, F3R, 3c243a2; F1R, e511569 |
 | Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F3S: +5.0 ps (TT +213.0, FF +289.6). F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow: +20.5 ps after the tree and +20.1 ps after global route with the 20 ps margin (estimates), +5.0 ps routed and extracted (`make final-timing`) | F2P, 980ea9b; F3, 3c243a2 |
 | Hold, SS and FF, both modes | >= 0 | F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes. F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow, routed and extracted: `func` SS +6.7 ps, FF +9.1 ps; `shift` SS +10.8 ps, FF +10.2 ps | F2P, 980ea9b; F3, 3c243a2 |
-| Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F2, 980ea9b |
+| Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F5: 6,961 (6,572 and 389); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F5, f049b4f; F2, 980ea9b |
 | Slew and capacitance | Liberty and SDC limits | F3S: electrical passed, 13 of 13 items. F2P: met (worst slew 304 ps at FF against 320) | F3S, 3c243a2; F2P, 980ea9b |
 | Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
-| Port registers against the clock mean | within 30 ps at SS and FF | F3S: sign-off's port-skew items passed (`make clock-report` not run on F3). F2: `clk` -43.7 ps (SS, extracted), over. F3 tree stage: -14.8 to +14.8 ps with 5 delay buffers (placement parasitics, an estimate) | F2, 980ea9b; F3, 3c243a2 |
-| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 violations in the first pass (8,277 M2 end-of-line), routing stage 3 h 14 min, 41.5 GB | F3, 3c243a2; F2, 980ea9b |
-| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3, 3c243a2 |
+| Port registers against the clock mean | within 30 ps at SS and FF | F3O (`make clock-report`, extracted): `clk` -28.1 ps at SS, +14.4 ps at FF; `cfg_clk` -11.0 and -8.6 ps; the fault run caught +70.8 ps. F2: `clk` -43.7 ps (SS), over | F3O, 3c243a2; F2, 980ea9b |
+| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 (8,277 M2 end-of-line), 3 h 14 min, 41.5 GB. F6 (placement only, not routed): the region spread takes the densest 5 um bin from 0.929 to 0.580 and the bins over 0.8 from 12 to 0 | F3, 3c243a2; F2, 980ea9b; F6, working tree |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3R: not computed (spares' supply pins on no net). F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3R, 3c243a2 |
+| DRC, LVS, routing, gate-level simulation | pass | F3R: drc 3 of 3, routing 6 of 6, gatesim 22 of 22; F3S: lvs 7 of 7 | F3R, F3S, 3c243a2 |
+| Power on the workload | reported | F3R: 203.3 mW (sign-off power group, TT) | F3R, 3c243a2 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
-| rtl and equivalence | pass | F3S: equiv passed, rtl not reached. F1R: equiv passed; F2P: rtl 2 registers off (constant in a register, RTL changed in a5678e5; yosys equivalence of the change 25,761 of 25,761) | F1R, e511569; F2P, 980ea9b |
+| rtl and equivalence | pass | F3R: rtl 7 of 8 items, the eighth the stale pending row (removed); F3S: equiv passed. F2P: rtl 2 registers off (RTL changed in a5678e5) | F3R, F3S, 3c243a2; F2P, 980ea9b |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
 | Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
 | Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | F3: 100,960 after synthesis | F3, 3c243a2 |
-| SLVT share of cells | <= 25% | F1: 12.0% routed (`make check-vt`) | F1 |
+| SLVT share of cells | <= 25% | F3O: 11.44% of 107,828 logic cells routed (`make check-vt`); the fault run caught 26.00% | F3O, 3c243a2 |
 | Outline | 2:1, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um; F4: 45.68% at floorplan | F4, 062853f |
-| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F3: 7 of 1,677 to 1,679 flops and 1 of 472; F1: shift simulation of the final netlist passes | F3, 3c243a2; F1 |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F3: 7 of 1,677 to 1,679 flops and 1 of 472; F3O: shift simulation of the routed netlist passes, 12,217 flops, and both bad copies fail | F3, F3O, 3c243a2 |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
 | CI time | about 20 minutes | 39 min on a clean clone with 4 flow threads and 2 sign-off jobs beside F3's router (flow 35 min, bench, mutants, coverage and eco-bench 15.5 min in parallel, checks 4 min); 38 to 40 min at the last landings | CI3, 2818434 |
 
-### vpc_eco (late change, not built)
+### vpc_eco (late change, round run up to routing)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: the ECO round needs the frozen routed database | |
-| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured | |
-| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | `make eco-dry` on run F3's global-route database as a stand-in: 2,567 added, 1,308 removed, 5 resized, 3,934 nets, 145 flops, no kept cell moved (an estimate; the routed database will differ) | F3 database, 0ed3676 |
+| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: E5 was stopped in detailed routing | E5, 6290fed |
+| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured (no routed database); `make eco-macros` compares the sixteen SRAMs, and a copy with one mirrored fails | e3dd5ba |
+| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | E5, on F3's routed database: 2,550 added, 1,308 removed, 4 resized, 3,916 nets, no kept cell moved; setup +5.0 ps and hold +5.8 ps (FF) after the round's repair, placement parasitics on the changed nets | E5, e3dd5ba on F3 |
 | Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de |
 | Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
 | Coverage on the patched design | 90% of lines and branches | not run this round | |
 
 Closed in this round:
 
-- The two RTL faults after the freeze (commit a5678e5, reasons in its
-  message and in the design review, R17): no constant in a register, and a
-  core-register read that leaves the register set alone.
-- Fenced small-primitive regions with their padding free and spare cells in
-  each region and by the register block; the floorplan check holds them and
-  catches each of its three bad copies (F4).
-- The tree stage: leaf split below the clock gates, chains ordered again
-  leaf by leaf, port balance. Hold buffers fell from 11,707 to 6,513 (F3).
-- `make repair` as a stage of `make signoff`, and `make eco`, eco/ and the
-  `vpc_eco` level for the late change: plan and review in the documents,
-  patches, bench (16 of 16), mutants (29 of 30, 19 of 20), and the round's
-  dry run on a stand-in database.
-- The pin order as a committed file, the hand-off views (`make views`, on a
-  stand-in database only), and the integration notes.
+- F3's last sign-off groups (F3R): rtl, drc, routing, power, gatesim and
+  mutants passed, and the pending row for the reciprocal's registers is
+  removed.
+- The own checks on a routed level (F3O): port registers within 28.1 ps of
+  the clock mean at SS and FF (F2: 43.7 ps), scan shift through the routed
+  netlist, SLVT share. The bench latency check had no class for the
+  `status_poll` run's passes and failed on them; it now reads them.
+- `make signoff` builds and judges both levels: the frozen level, the late
+  change as a round on the signed-off variant with its sign-off and the
+  SRAM placement check, the views of both, and the release runs once nothing
+  is pending. The SRAM placement check fails on a copy with one SRAM
+  mirrored.
+- The late change's round on a routed database, up to detailed routing
+  (E5), within the level's goals for added, removed and resized cells and
+  rerouted nets.
+- Two placement causes of the router's first-pass violations, each with a
+  change in the flow (F6, placement only): cells pushed out of the moved
+  regions onto the east strip, now placed again by an incremental global
+  placement, and the multi-input gates' crowded M2 pins, now padded by a
+  site on each side.
 
 Open:
 
-- Neither level is signed off. F3's sign-off run was cut off by the end of
-  the round, so its rtl, ir and drc groups and the own checks on the
-  routed database have no result.
-- Run F3 was built with the single-cut rail stacks, which cost about a third
-  more drop on the placed estimate, and its spare cells' supply pins are
-  open (fixed for the next build in f2ee67e), so its sign-off run will need
-  the next build or a scripted fix.
+- Neither level is signed off. F3 fails grid and ir on its spares' open
+  supply pins; F5, which has them connected, was still routing when the
+  round ended, so its sign-off run and own checks have no result.
+- The late change's detailed routing needs the machine to itself (31 GB and
+  rising 17 minutes into its first pass), so `vpc_eco` has no routed
+  database, sign-off, `[frozen]` comparison or views, and there is no
+  release.
+- The placement changes of F6 are not yet routed, so their effect on the
+  first routing pass and the routing time (3 h 47 min on F3) is not
+  measured. Detailed routing still needs about 38 GB on eight threads.
 - The placed IR estimate reads over 3% even with three-cut stacks (VDD
   3.78%, VSS 3.59% at SS on F3's placement, default activity), though
   sign-off measured 1.48% and 2.22% on F1.
-- The cause of the first-pass routing violations (mostly M2 end-of-line
-  keep-out in the dense logic) is not found; routing time is still about
-  three hours.
-- Detailed routing still needs about 37 GB on eight threads, which leaves no
-  room for a second run beside it.
-- The late change has not been applied to a routed database, so its
-  sign-off, its [frozen] comparison and its views are not run, and neither is
-  the release.
+- `make flat-sta` has not run on a routed level, since it needs a finished
+  sign-off run's report.
+- CI takes about 40 minutes against its 20-minute aim.
 - Two mutants of the frozen design survive, as before: a carry-save bit of
   the snap that no legal operand was seen to reach, and the vertex-queue read
   address, since the queue is always bypassed (runs/r05_mutants.rst).
@@ -147,13 +161,15 @@ Open:
 | `make place` | Synthesis, floorplan, power grid and placement (`LANES=2` by default) |
 | `make timing`, `make ir`, `make image` | Placed timing at SS, static IR with modelled bumps, the layout picture |
 | `make cts`, `make route`, `make finish` | Clock trees, routing and the GDS, each after the stage before |
-| `make signoff` | Rebuilds the level to GDS, then the flow's routed timing, the sign-off command and every own check (hours; not in CI) |
+| `make signoff` | Both levels from a clean checkout: `signoff-frozen` (the frozen level to GDS, the flow's routed timing, the sign-off command, the repair round where needed, every own check), `signoff-eco` (the late change's round on the signed-off variant, its sign-off, the SRAM placement check and the own checks of a routed level), the views of both, and `make release` when signoff/pending is empty (most of a day; not in CI) |
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
 | `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets), the same round stopped before routing, and the sign-off command on its result; `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
 | `make views` | The hand-off views of the routed level (the repaired one where it exists) in build/views/VARIANT: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and an SDC for each mode, then their check, which includes a timing model with two corners loaded that must be refused (`make views-fault`); `VIEWS_VARIANT=lanes2_eco` for the late change |
 | `make eco-sources`, `make eco-bench` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench on them (in CI) |
 | `make eco`, `make eco-dry`, `make eco-signoff` | The late change as a round on the frozen routed database into the variant `lanes2_eco` (patched synthesis, proof of the unchanged cones, edits, placement in the regions, chains, clock leaves, repair, incremental routing, fill, GDS), the same round stopped before routing with its edit counts, and `signoff run signoff/vpc_eco.toml` |
+| `make eco-macros`, `make eco-macros-bad` | The sixteen SRAMs of the late change's database against the frozen one (origin, orientation, status), and a copy with one SRAM mirrored that must fail |
+| `make release` | `signoff run --release --record` on both levels |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
