@@ -73,7 +73,9 @@ release:
 	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes
+# Each run's database is recorded by content beside its folder, for the views
 signoff-run:
+	mkdir -p $(SIGNOFF_OUT) && sha256sum $(RESULTS)/6_final.odb > $(FULL_OUT).odb.sha256
 	signoff run signoff/vpc.toml -j $(FULL_JOBS) --out $(FULL_OUT)
 
 # The project's own scripts, for the targets that the command does not judge
@@ -177,4 +179,5 @@ repair-dry:
 
 # The sign-off command on the repaired level
 repair-signoff:
+	mkdir -p $(SIGNOFF_OUT) && sha256sum $(REPAIR_RESULTS)/6_final.odb > $(REPAIR_OUT).odb.sha256
 	signoff run signoff/vpc.toml -D variant=$(REPAIR_VARIANT) -j $(FULL_JOBS) --out $(REPAIR_OUT)

@@ -35,13 +35,15 @@ views-gds:
 views-abstract:
 	VPC_VIEW=abstract VPC_VIEW_CORNERS=SS $(VIEWS_SESSION) RUN_LOG_NAME_STEM=abstract
 
-# Parasitics: the sign-off run's extraction where it is not older than the database,
-# else the flow's final extraction; an estimate from placement only for a database
-# before routing
+# Parasitics: the sign-off run's extraction where that run read this database (by
+# content, since restamp.py renews dates), else the flow's final extraction; an
+# estimate from placement only for a database before routing
 views-parasitics:
 	@odb=$(VIEWS_RESULTS)/$(VIEWS_STAGE).odb; run=$(VIEWS_SIGNOFF_RUN)/parasitics; found=1; \
 	[ -f $$odb ] || { echo "views: no database $$odb"; exit 1; }; \
-	for corner in $(VIEWS_CORNERS); do [ -f $$run/$$corner.spef ] && [ ! $$odb -nt $$run/$$corner.spef ] || found=0; done; \
+	[ -f $(VIEWS_SIGNOFF_RUN).odb.sha256 ] && \
+	  [ "$$(sha256sum < $$odb | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(VIEWS_SIGNOFF_RUN).odb.sha256)" ] || found=0; \
+	for corner in $(VIEWS_CORNERS); do [ -f $$run/$$corner.spef ] || found=0; done; \
 	if [ "$(VIEWS_STAGE)" = 6_final ] && [ $$found = 1 ]; then \
 	  for corner in $(VIEWS_CORNERS); do cp $$run/$$corner.spef $(VIEWS_DIR)/vpc_$$corner.spef || exit 1; done; \
 	  source="the sign-off run's extraction, $$run/CORNER.spef"; \
