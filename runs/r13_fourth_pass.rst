@@ -160,6 +160,29 @@ clock tree 13 min, global route 22 min. The tree stage put in 6,572 hold
 buffers and global routing 389 (F3: 6,311 and 202). The router's first pass
 ended with 28,732 violations (F3: 28,701) at a peak of 39.0 GB.
 
+Views of F3 (V3)
+----------------
+
+``make views`` on F3's final database (a checkout of commit e2c7f42 with F3's
+results in its build folder, two threads) built every view in 15 min, and
+their check passed:
+
+::
+
+    PASS  files        11 of 11 present and not empty
+    PASS  lef          1047 of 1047 ports on their pin-order layer, other pins VDD VSS
+    PASS  lib SS       library vpc_SS, 1047 of 1047 ports, supply pins VDD VSS
+    PASS  lib FF       library vpc_FF, 1047 of 1047 ports, supply pins VDD VSS
+    PASS  sdc func     3194 lines, clocks clk cfg_clk, no other file read
+    views: refused the timing model with two corners loaded
+
+Each timing model was written with its own corner loaded: ``clip_valid``
+comes 442 ps after the clock at SS, 330 ps at TT and 265 ps at FF (first
+table entry). The parasitics were the flow's own extraction at every corner,
+not the sign-off run's, because the views compared dates and restamp.py had
+renewed F3's results; they now compare the database's content with the one
+each sign-off run read (commit bd273c2).
+
 What was not run
 ----------------
 

@@ -75,6 +75,7 @@ round ended.
 | Power on the workload | reported | F3R: 203.3 mW (sign-off power group, TT) | F3R, 3c243a2 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
 | rtl and equivalence | pass | F3R: rtl 7 of 8 items, the eighth the stale pending row (removed); F3S: equiv passed. F2P: rtl 2 registers off (RTL changed in a5678e5) | F3R, F3S, 3c243a2; F2P, 980ea9b |
+| Hand-off views | every view of the routed level builds and passes its check | V3, on F3's routed level: GDS, abstract LEF (1,047 ports on their pin layers), netlist, Liberty at SS, TT and FF each written with its own corner (`clip_valid` 442, 330 and 265 ps after the clock), SPEF, stand-alone SDC for `func` and `shift`; check 7 of 7, the two-corner model refused. The SPEF was the flow's extraction (fixed in bd273c2) | V3, e2c7f42 on F3 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
 | Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
 | Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
@@ -86,7 +87,7 @@ round ended.
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
-| CI time | about 20 minutes | 39 min on a clean clone with 4 flow threads and 2 sign-off jobs beside F3's router (flow 35 min, bench, mutants, coverage and eco-bench 15.5 min in parallel, checks 4 min); 38 to 40 min at the last landings | CI3, 2818434 |
+| CI time | about 20 minutes | 40 min 45 s on a clean clone of 0aba251 with 4 flow threads and 2 sign-off jobs beside F5's router: flow 37 min (synthesis 8 min 25 s, global placement with the region spread 15 min 11 s), bench, mutants, coverage and eco-bench 15 min in parallel, checks 3.5 min. CI3: 39 min | CI4, 0aba251; CI3, 2818434 |
 
 ### vpc_eco (late change, round run up to routing)
 
