@@ -138,6 +138,16 @@ F6b, padding and spread    0              0.580             up to 0.548     -52.
 F6c, as F6b, timing mode   0              0.611             up to 0.539     +50.7 ps
 =========================  =============  ================  ==============  ===========
 
+.. image:: f6c_placed.png
+   :width: 600
+
+F6c's placement (`make image`; runs/vpc_placed.png shows F3's). The
+incremental placement spread every unit to an even density across the core,
+where F3's placement left dense clusters and empty rows between them; F3's
+global placement had added no routability inflation ("Total routability
+artificial inflation: 0.00"). Its half-perimeter wirelength rose by 4% in the
+test on F3's placement.
+
 The spread leaves 1 of 2,213 cells inside a region and no bin over 0.58. The padding alone changes the
 density map little, as expected, since it acts inside a row.
 
