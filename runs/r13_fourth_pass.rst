@@ -161,6 +161,30 @@ F3's placed slack (+50.7 ps against +53.8) with the density of F6b. Its global
 placement stage took 17 min on four threads (F6b: 12 min 35 s). The floorplan
 check passes all 28 checks on F6b and on F6c.
 
+F6c went on through the tree stage and global routing (commit bd273c2, four
+threads), which also ran the padding in those stages' legalizations for the
+first time:
+
+==============================  =================  =================
+Figure                          F5 (f049b4f)       F6c (bd273c2)
+==============================  =================  =================
+Setup after the tree (20 ps     +7.3 ps            +21.4 ps
+margin)
+Hold buffers, tree and global   6,572 + 389        6,809 + 316
+route
+Setup after global route        +14.2 ps           +20.0 ps
+Global route wirelength         819,788 um         883,099 um
+M2 / M3 global-route usage      38.6% / 34.8%      45.4% / 39.9%
+Overflow                        0                  0
+==============================  =================  =================
+
+The spread removes the dense bins and keeps timing, but its even density
+costs 8% more wire and 17% more M2 demand over the die. Whether the router's
+first pass gains from the lower peaks more than it loses to the longer wires
+is not known until F6c is routed. A spread with every other cell held fixed,
+which would keep F3's placement and only move the covered cells into free
+rows, diverged in the placer (GPL-0305) in its one trial.
+
 Run F5 (clean build of f049b4f)
 -------------------------------
 

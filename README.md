@@ -69,7 +69,7 @@ round ended.
 | Slew and capacitance | Liberty and SDC limits | F3S: electrical passed, 13 of 13 items. F2P: met (worst slew 304 ps at FF against 320) | F3S, 3c243a2; F2P, 980ea9b |
 | Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
 | Port registers against the clock mean | within 30 ps at SS and FF | F3O (`make clock-report`, extracted): `clk` -28.1 ps at SS, +14.4 ps at FF; `cfg_clk` -11.0 and -8.6 ps; the fault run caught +70.8 ps. F2: `clk` -43.7 ps (SS), over | F3O, 3c243a2; F2, 980ea9b |
-| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 (8,277 M2 end-of-line), 3 h 14 min, 41.5 GB. F6 (placement only, not routed): the region spread takes the densest 5 um bin from 0.929 to 0.580 and the bins over 0.8 from 12 to 0 | F3, 3c243a2; F2, 980ea9b; F6, working tree |
+| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 (8,277 M2 end-of-line), 3 h 14 min, 41.5 GB. F6c (placed and globally routed, not detail-routed): the region spread takes the densest 5 um bin from 0.929 to 0.611 and the bins over 0.8 from 12 to 0, for 8% more global-route wire (883,099 um against F5's 819,788) and M2 use 45.4% against 38.6% | F3, 3c243a2; F2, 980ea9b; F6c, bd273c2 |
 | Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3R: not computed (spares' supply pins on no net). F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3R, 3c243a2 |
 | DRC, LVS, routing, gate-level simulation | pass | F3R: drc 3 of 3, routing 6 of 6, gatesim 22 of 22; F3S: lvs 7 of 7 | F3R, F3S, 3c243a2 |
 | Power on the workload | reported | F3R: 203.3 mW (sign-off power group, TT) | F3R, 3c243a2 |
@@ -132,9 +132,10 @@ Open:
   rising 17 minutes into its first pass), so `vpc_eco` has no routed
   database, sign-off, `[frozen]` comparison or views, and there is no
   release.
-- The placement changes of F6 are not yet routed, so their effect on the
+- The placement changes of F6 are not detail-routed, so their effect on the
   first routing pass and the routing time (3 h 47 min on F3) is not
-  measured. Detailed routing still needs about 38 GB on eight threads.
+  measured; the spread lowers the peaks but adds 8% of wire and 17% of M2
+  demand. Detailed routing still needs about 39 GB on eight threads.
 - The placed IR estimate reads over 3% even with three-cut stacks (VDD
   3.78%, VSS 3.59% at SS on F3's placement, default activity), though
   sign-off measured 1.48% and 2.22% on F1.
