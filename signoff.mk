@@ -12,7 +12,7 @@ FINAL_ODB = $(JUDGED_RESULTS)/6_final.odb
 JUDGED_CHAINS = $(firstword $(wildcard $(BUILD_DIR)/reports/asap7/vpc/$(JUDGED_VARIANT)/scan_chains.txt) $(REPORTS)/scan_chains.txt)
 OWN_DIR = $(CURDIR)/build/own
 
-.PHONY: signoff signoff-frozen signoff-eco release signoff-run own-checks power-sources power-sources-check final-timing \
+.PHONY: signoff signoff-frozen signoff-eco release vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
   clock-report clock-report-fault flat-sta flat-sta-fault image-routed repair repair-dry repair-signoff
 
 # Both levels from their sources: the frozen level to GDS and its sign-off, the
@@ -171,6 +171,24 @@ repair:
 	$(REPAIR_ENV) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=repair
 	$(REPAIR_ORFS) do-finish
 	$(REPAIR_ORFS) do-gds
+
+# Threshold-voltage round: Vt swaps of the same footprint on the routed level,
+# against the sign-off run's parasitics, with no cell moved and no wire changed
+VT_VARIANT = $(FLOW_VARIANT)_vt
+VT_RESULTS = $(BUILD_DIR)/results/asap7/vpc/$(VT_VARIANT)
+VT_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(VT_VARIANT),$(ORFS))
+VT_OUT = $(SIGNOFF_OUT)/vt
+
+vt-round:
+	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS)
+	VPC_REPAIR_ODB=$(RESULTS)/5_route.odb VPC_REPAIR_SPEF_DIR=$(abspath $(REPAIR_SPEF_DIR)) \
+	  $(VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_round.tcl RUN_LOG_NAME_STEM=vt_round
+	$(VT_ORFS) do-finish
+	$(VT_ORFS) do-gds
+
+vt-signoff:
+	mkdir -p $(SIGNOFF_OUT) && sha256sum $(VT_RESULTS)/6_final.odb > $(VT_OUT).odb.sha256
+	signoff run signoff/vpc.toml -D variant=$(VT_VARIANT) -j $(FULL_JOBS) --out $(VT_OUT)
 
 # The edits and legalization alone, on the database of this variant, without routing
 repair-dry:
