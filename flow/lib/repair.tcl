@@ -21,16 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 source $::env(VPC_LIB_DIR)/round.tcl
-round_require_env repair {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC VPC_REPAIR_SETUP_MARGIN VPC_REPAIR_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN}
-set spef_files [dict create slow $::env(VPC_REPAIR_SPEF_DIR)/SS.spef fast $::env(VPC_REPAIR_SPEF_DIR)/FF.spef]
-round_require_files repair [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]]
-
-read_db $::env(VPC_REPAIR_ODB)
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-source $::env(VPC_SDC)
-set_propagated_clock [all_clocks]
+set spef_files [round_read_routed repair {VPC_REPAIR_SETUP_MARGIN VPC_REPAIR_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN}]
 
 # Placement estimates first, so that the resizer estimates the nets that it changes,
 # then the extracted parasitics over them for every net that stays

@@ -20,6 +20,22 @@ proc round_require_files {tag files} {
   }
 }
 
+# Read the routed level and its constraints with the clocks propagated. Returns the
+# sign-off run's parasitics by corner, which the caller reads once its own
+# estimates are in place.
+proc round_read_routed {tag extra_env} {
+  round_require_env $tag [concat {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC} $extra_env]
+  set spef_files [dict create slow $::env(VPC_REPAIR_SPEF_DIR)/SS.spef fast $::env(VPC_REPAIR_SPEF_DIR)/FF.spef]
+  round_require_files $tag [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]]
+  read_db $::env(VPC_REPAIR_ODB)
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(VPC_SDC)]
+  set_propagated_clock [all_clocks]
+  return $spef_files
+}
+
 # Print the worst and total slack at every corner
 proc round_slack {round tag} {
   foreach corner $::env(CORNERS) {

@@ -9,16 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 source $::env(VPC_LIB_DIR)/round.tcl
-round_require_env vt {VPC_REPAIR_ODB VPC_REPAIR_SPEF_DIR VPC_SDC}
-set spef_files [dict create slow $::env(VPC_REPAIR_SPEF_DIR)/SS.spef fast $::env(VPC_REPAIR_SPEF_DIR)/FF.spef]
-round_require_files vt [concat $::env(VPC_REPAIR_ODB) [dict values $spef_files]]
-
-read_db $::env(VPC_REPAIR_ODB)
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-source $::env(VPC_SDC)
-set_propagated_clock [all_clocks]
+set spef_files [round_read_routed vt {}]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [dict get $spef_files $corner]
 }
