@@ -219,6 +219,14 @@ follows, and the repaired variant is judged by the sign-off command and the
 own checks in its place. ``make eco`` and the ``vpc_eco`` level are kept for
 the late change.
 
+``make vt-round`` is the lighter round for misses of a few picoseconds. It
+reads the routed level with the sign-off run's parasitics and swaps to SLVT,
+in the same footprint, every LVT or RVT cell on the failing setup paths and
+the driver of each net over the slew limit, leaving clock nets alone. No cell
+moves and no wire changes, so the extraction stays valid and the level goes
+straight to the flow's final stages. A slew miss set by the wire rather than
+the driver needs ``make repair``.
+
 Late change round
 -----------------
 

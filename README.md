@@ -50,39 +50,49 @@ The own checks on F3's routed level pass: port registers within 28.1 ps of
 the clock mean (limit 30), scan shift through all eight chains, SLVT 11.44%;
 the bench latency check passes once it knows the `status_poll` run.
 
+Run F5 is `make signoff` from a clean clone of commit f049b4f, the current
+frozen flow. It routed clean in 3 h 09 min (F3: 3 h 47 min), and its sign-off
+run (F5S, from a checkout whose only difference is the empty pending list)
+gave SIGNOFF FAIL with 26 groups passed, grid, ir, rtl, drc and lvs among
+them, and two failed: setup at SS misses by 14.5 ps on 6 of 25,649
+endpoints, and one output-packing net with 129 loads has a routed slew of
+324 ps at SS and 342 ps at FF against 320. A Vt round on the routed level
+(F5V, no cell moved, no wire changed) closes the setup miss in the flow's
+own timing (+8.2 ps) but not the slew, which needs `make repair` and a
+reroute. Every own check passes on F5.
+
 The late change's round ran on F3's routed database (E5): 2,550 cells
 added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
 goals, and setup and hold repaired back to the frozen figures. Its detailed
 routing was stopped to keep a full route beside it alive, since the router
 needs about 31 GB or more even for the round, so `vpc_eco` has no layout
-yet. Run F5, a clean `make signoff` of commit f049b4f, was routing when this
-round ended.
+yet.
 
 ### vpc (frozen RTL)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F3S and F3R together (two partial runs, so no verdict): every group passed but grid and ir (78 open supply pins on the 39 spares) and the two stale pending rows. F1R: SIGNOFF FAIL, 24 groups passed, open: slack, electrical, clock-pin slew, rtl | F3S, F3R, 3c243a2; F1R, e511569 |
-| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F3S: +5.0 ps (TT +213.0, FF +289.6). F2P: +18.1 ps (TT +224.0, FF +281.0). F3, flow: +20.5 ps after the tree and +20.1 ps after global route with the 20 ps margin (estimates), +5.0 ps routed and extracted (`make final-timing`) | F2P, 980ea9b; F3, 3c243a2 |
-| Hold, SS and FF, both modes | >= 0 | F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes. F2P: SS +19.2 ps, FF +7.4 ps in `func` and `shift`. F3, flow, routed and extracted: `func` SS +6.7 ps, FF +9.1 ps; `shift` SS +10.8 ps, FF +10.2 ps | F2P, 980ea9b; F3, 3c243a2 |
-| Hold buffers | as few as the tree allows | F3: 6,513 (6,311 after the tree on 3,683 endpoints, 202 at global route); F5: 6,961 (6,572 and 389); F2: 11,707 (10,964 on 7,843, then 743) | F3, 3c243a2; F5, f049b4f; F2, 980ea9b |
-| Slew and capacitance | Liberty and SDC limits | F3S: electrical passed, 13 of 13 items. F2P: met (worst slew 304 ps at FF against 320) | F3S, 3c243a2; F2P, 980ea9b |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F5S: SIGNOFF FAIL, 26 groups passed, failed slack (SS setup -14.5 ps on 6 endpoints) and electrical (slew on one net, 324 ps at SS, 342 ps at FF, limit 320). F3S and F3R together: every group but grid and ir (spares' supply pins, fixed in F5) | F5S, f049b4f (run from 834673b); F3S, F3R, 3c243a2 |
+| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F5S: -14.5 ps, TNS -48.6 ps on 6 endpoints (`u_clip_queue` to `u_assembly`); F5V, Vt round, flow's extracted timing: +8.2 ps. F3S: +5.0 ps (TT +213.0, FF +289.6). F5, flow: +7.3 ps after the tree, +14.2 ps after global route, -12.5 ps routed | F5S, F5V, f049b4f; F3S, 3c243a2 |
+| Hold, SS and FF, both modes | >= 0 | F5S: +9.4 ps worst. F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes | F5S, f049b4f; F3S, 3c243a2 |
+| Hold buffers | as few as the tree allows | F5: 6,961 (6,572 after the tree, 389 at global route); F3: 6,513; F6c: 7,125; F2: 11,707 | F5, f049b4f; F3, 3c243a2; F6c, bd273c2; F2, 980ea9b |
+| Slew and capacitance | Liberty and SDC limits | F5S: 13 pins over at SS (324.2 ps), 35 at FF (341.9 ps), all loads of `u_out_pack/net21617` (129 loads on one BUFx10); capacitance met. F3S: electrical passed, 13 of 13 items | F5S, f049b4f; F3S, 3c243a2 |
 | Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
-| Port registers against the clock mean | within 30 ps at SS and FF | F3O (`make clock-report`, extracted): `clk` -28.1 ps at SS, +14.4 ps at FF; `cfg_clk` -11.0 and -8.6 ps; the fault run caught +70.8 ps. F2: `clk` -43.7 ps (SS), over | F3O, 3c243a2; F2, 980ea9b |
-| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F3 (single-cut rail stacks): 28,701 in the first pass (63 min), 4,501 after the second, clean after eight passes; routing stage 3 h 47 min, 39.8 GB peak. F2: 27,569 (8,277 M2 end-of-line), 3 h 14 min, 41.5 GB. F6c (placed and globally routed, not detail-routed): the region spread takes the densest 5 um bin from 0.929 to 0.611 and the bins over 0.8 from 12 to 0, for 8% more global-route wire (883,099 um against F5's 819,788) and M2 use 45.4% against 38.6% | F3, 3c243a2; F2, 980ea9b; F6c, bd273c2 |
-| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F1R, sign-off, three-cut rail stacks: VDD 1.48%, VSS 2.22%. F3R: not computed (spares' supply pins on no net). F3, placed, `make ir` at SS: single-cut stacks VDD 5.10%, VSS 4.75%; three-cut on the same placement 3.78%, 3.59% | F1R, e511569; F3R, 3c243a2 |
-| DRC, LVS, routing, gate-level simulation | pass | F3R: drc 3 of 3, routing 6 of 6, gatesim 22 of 22; F3S: lvs 7 of 7 | F3R, F3S, 3c243a2 |
-| Power on the workload | reported | F3R: 203.3 mW (sign-off power group, TT) | F3R, 3c243a2 |
+| Port registers against the clock mean | within 30 ps at SS and FF | F5 (`make clock-report`, extracted): `clk` +18.7 ps at SS, +21.3 ps at FF; `cfg_clk` -10.6 and -8.4 ps; fault caught at +70.4 ps. F3O: `clk` -28.1 / +14.4 ps. F2: -43.7 ps, over | F5, f049b4f; F3O, 3c243a2 |
+| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F5: 28,732 in the first pass, 4,180 after the second, clean after eight; routing stage 3 h 09 min, 41.0 GB peak. F3 (single-cut stacks): 28,701, 3 h 47 min, 39.8 GB. F6c (placed and globally routed only): densest 5 um bin 0.929 to 0.611, no bin over 0.8, for 8% more global-route wire and M2 use 45.4% against 38.6% | F5, f049b4f; F3, 3c243a2; F6c, bd273c2 |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F5S, sign-off with bump sources: VDD 1.48%, VSS 2.21%. F1R: 1.48%, 2.22%. F3, placed, `make ir` at SS: 3.78%, 3.59% (the placed estimate reads high) | F5S, f049b4f; F1R, e511569 |
+| DRC, LVS, routing, gate-level simulation | pass | F5S: drc 3 of 3, lvs 7 of 7, routing 6 of 6, gatesim 22 of 22. F3R, F3S: the same | F5S, f049b4f; F3R, F3S, 3c243a2 |
+| Power on the workload | reported | F5S: 203.4 mW (sign-off power group, TT); F3R: 203.3 mW | F5S, f049b4f; F3R, 3c243a2 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
-| rtl and equivalence | pass | F3R: rtl 7 of 8 items, the eighth the stale pending row (removed); F3S: equiv passed. F2P: rtl 2 registers off (RTL changed in a5678e5) | F3R, F3S, 3c243a2; F2P, 980ea9b |
+| rtl and equivalence | pass | F5S: rtl 7 of 7, equiv 6 of 6. F3R: rtl passed but for the stale pending row | F5S, f049b4f; F3R, 3c243a2 |
 | Hand-off views | every view of the routed level builds and passes its check | V3, on F3's routed level: GDS, abstract LEF (1,047 ports on their pin layers), netlist, Liberty at SS, TT and FF each written with its own corner (`clip_valid` 442, 330 and 265 ps after the clock), SPEF, stand-alone SDC for `func` and `shift`; check 7 of 7, the two-corner model refused. The SPEF was the flow's extraction (fixed in bd273c2) | V3, e2c7f42 on F3 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
 | Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
 | Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | F3: 100,960 after synthesis | F3, 3c243a2 |
-| SLVT share of cells | <= 25% | F3O: 11.44% of 107,828 logic cells routed (`make check-vt`); the fault run caught 26.00% | F3O, 3c243a2 |
+| SLVT share of cells | <= 25% | F5: 11.44% of 108,304 logic cells routed (`make check-vt`); the fault run caught 26.00%. F3O: 11.44% | F5, f049b4f; F3O, 3c243a2 |
 | Outline | 2:1, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um; F4: 45.68% at floorplan | F4, 062853f |
-| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F3: 7 of 1,677 to 1,679 flops and 1 of 472; F3O: shift simulation of the routed netlist passes, 12,217 flops, and both bad copies fail | F3, F3O, 3c243a2 |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F5: shift simulation of the routed netlist passes (8 chains, 12,217 flops), both bad copies fail; floorplan check 28 of 28 with the chain checks, 35 of 35 bad copies caught | F5, f049b4f; F3O, 3c243a2 |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
@@ -117,6 +127,12 @@ Closed in this round:
 - The late change's round on a routed database, up to detailed routing
   (E5), within the level's goals for added, removed and resized cells and
   rerouted nets.
+- A clean build of the frozen level to GDS in one go (F5, routing 3 h 09
+  min), with grid, ir (VDD 1.48%, VSS 2.21%), rtl, drc, lvs and 21 other
+  groups passing at sign-off and every own check passing; the pending list is
+  empty.
+- A Vt round on the routed level (`make vt-round`) for small setup misses,
+  with no cell moved and no wire changed.
 - Two placement causes of the router's first-pass violations, each with a
   change in the flow (F6, placement only): cells pushed out of the moved
   regions onto the east strip, now placed again by an incremental global
@@ -125,9 +141,14 @@ Closed in this round:
 
 Open:
 
-- Neither level is signed off. F3 fails grid and ir on its spares' open
-  supply pins; F5, which has them connected, was still routing when the
-  round ended, so its sign-off run and own checks have no result.
+- Neither level is signed off. F5S fails slack (SS setup -14.5 ps on six
+  endpoints) and electrical (one net's slew, up to 342 ps against 320). The
+  Vt round closes the setup miss in the flow's timing; the slew needs
+  `make repair`, whose reroute did not fit in this round, and then a sign-off
+  run of the repaired level.
+- `make signoff` as committed would judge F5 itself, but F5 was built by an
+  earlier commit whose pending list still held two stale rows, so its own
+  sign-off run was stopped and F5S run from a later checkout.
 - The late change's detailed routing needs the machine to itself (31 GB and
   rising 17 minutes into its first pass), so `vpc_eco` has no routed
   database, sign-off, `[frozen]` comparison or views, and there is no
@@ -167,6 +188,7 @@ Open:
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
 | `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets), the same round stopped before routing, and the sign-off command on its result; `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
+| `make vt-round`, `make vt-signoff` | Vt swaps of the same footprint on the routed level into the variant `lanes2_vt` (cells on failing setup paths and drivers of nets over the slew limit, clock nets excepted), then the flow's final stages, and the sign-off command on it |
 | `make views` | The hand-off views of the routed level (the repaired one where it exists) in build/views/VARIANT: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and an SDC for each mode, then their check, which includes a timing model with two corners loaded that must be refused (`make views-fault`); `VIEWS_VARIANT=lanes2_eco` for the late change |
 | `make eco-sources`, `make eco-bench` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench on them (in CI) |
 | `make eco`, `make eco-dry`, `make eco-signoff` | The late change as a round on the frozen routed database into the variant `lanes2_eco` (patched synthesis, proof of the unchanged cones, edits, placement in the regions, chains, clock leaves, repair, incremental routing, fill, GDS), the same round stopped before routing with its edit counts, and `signoff run signoff/vpc_eco.toml` |
