@@ -188,40 +188,135 @@ rows, diverged in the placer (GPL-0305) in its one trial.
 Run F5 (clean build of f049b4f)
 -------------------------------
 
-F5 is ``make signoff`` from a clean clone of commit f049b4f, on eight threads.
-Its stage times so far: synthesis 10 min, floorplan 2 min, placement 14 min,
-clock tree 13 min, global route 22 min. The tree stage put in 6,572 hold
-buffers and global routing 389 (F3: 6,311 and 202). The router's first pass
-ended with 28,732 violations (F3: 28,701) at a peak of 39.0 GB.
+F5 is ``make signoff`` from a clean clone of commit f049b4f on eight threads:
+the frozen RTL with three-cut rail stacks, the region fixes of 062853f and the
+spares connected where they are placed. Its stage times:
 
-Views of F3 (V3)
-----------------
+======================  =========  ================================
+Stage                   F5         F3
+======================  =========  ================================
+Synthesis               10 min     about 11 min
+Floorplan               2 min      2 min
+Placement               14 min     14.5 min
+Clock tree              13 min     19 min
+Global route            22 min     21 min
+Detailed route          3 h 09 min 3 h 47 min
+Fill, report, GDS       10 min     about 10 min
+======================  =========  ================================
 
-``make views`` on F3's final database (a checkout of commit e2c7f42 with F3's
-results in its build folder, two threads) built every view in 15 min, and
-their check passed:
+The tree stage put in 6,572 hold buffers and global routing 389 (F3: 6,311 and
+202). Setup after the tree was +7.3 ps and after global route +14.2 ps, both
+short of the 20 ps margin (F3: +20.5, +20.1). The router went through eight
+passes, 28,732, 4,180, 3,274, 94, 11, 7, 7 and 0 violations, with a peak of
+41.0 GB (F3: 28,701, 4,501, 3,314, 81, 13, 7, 7, 0).
+
+The flow's routed timing (``make final-timing``) read func SS setup -12.5 ps
+(TNS -40.6 ps), FF hold +9.4 ps; shift SS setup +614.9 ps, FF hold +10.4 ps.
+Its slew report listed pins of ``u_out_pack`` up to 341.9 ps against 320.
+
+F5's own sign-off run was stopped when it started, because its checkout still
+had the two pending rows that F3R and F5G showed stale. The run on F5's
+database was made from a checkout of commit 834673b (F5S, ``--record``,
+``-j 12``), whose design, bench, constraints and sign-off configuration equal
+f049b4f's except for the empty pending list. Before it, ``signoff run --only
+grid`` (F5G) passed every grid item and failed only on the row
+vpc:grid:pins, so the spares' fix is confirmed and the row is removed.
 
 ::
 
-    PASS  files        11 of 11 present and not empty
-    PASS  lef          1047 of 1047 ports on their pin-order layer, other pins VDD VSS
-    PASS  lib SS       library vpc_SS, 1047 of 1047 ports, supply pins VDD VSS
-    PASS  lib FF       library vpc_FF, 1047 of 1047 ports, supply pins VDD VSS
-    PASS  sdc func     3194 lines, clocks clk cfg_clk, no other file read
-    views: refused the timing model with two corners loaded
+    FAIL  electrical   7 of 13 items passed, 482 s
+            fail slew/func/SS: 13 pins over; worst u_out_pack/_4772_/A2 0.3242 ns (at most 0.32), u_out_pack/_4900_/A2 0.3242 ns (at most 0.32)
+            fail slew/func/FF: 35 pins over; worst u_out_pack/_4772_/A2 0.3419 ns (at most 0.32), u_out_pack/_4900_/A2 0.3419 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 489 s
+            fail setup/func/SS: -0.014459 ns (at least 0), u_clip_queue/lookup_slots[1]$_DFF_P_/QN to u_assembly/lookup_outcode[3]$_DFF_P_/D; 6 of 25649 endpoints miss, by 0.04855 ns in all
+    PASS  ir           2 of 2 items passed, 941 s
+    PASS  rtl          7 of 7 items passed, 986 s
+    PASS  drc          3 of 3 items passed, 1258 s
 
-Each timing model was written with its own corner loaded: ``clip_valid``
-comes 442 ps after the clock at SS, 330 ps at TT and 265 ps at FF (first
-table entry). The parasitics were the flow's own extraction at every corner,
-not the sign-off run's, because the views compared dates and restamp.py had
-renewed F3's results; they now compare the database's content with the one
-each sign-off run read (commit bd273c2).
+The run took 26 min on twelve jobs and ended:
+
+::
+
+    SIGNOFF FAIL vpc (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=14439 wire_length_um=6.4798e+05 power_mw=203.4 period_ns=0.888 setup_slack_ns=-0.014459 hold_slack_ns=0.009352 ...
+
+Every other group passed, among them grid, ir, rtl, drc, lvs, routing, gatesim,
+equiv, crossings, clocks, mutants, bench and coverage. Its figures are in
+runs/signoff.csv.
+
+The slew misses sit on one net, ``u_out_pack/net21617``: a BUFx10 that
+placement put in drives 129 A2 pins of the output packing's AO21 gates, and
+the routed wire takes its slew past the limit. The setup miss is 14.5 ps on six
+endpoints. Both are the kind of miss that ``make signoff`` hands to the repair
+round on the routed database (``make repair``), which F5's stopped run did not
+reach. The static drop at sign-off is VDD 1.48% and VSS 2.21% (limit 3%),
+where the placed estimate had read 3.78% and 3.59%.
+
+The own checks on F5's routed level, from the same checkout, all passed and
+each failed on its bad input:
+
+============================  ===========================================================
+Check                         Result on F5
+============================  ===========================================================
+``make check-floorplan``      28 of 28; fault run 35 of 35 bad copies caught
+``make clock-report``         PASS, ``clk`` port registers +18.7 ps at SS and +21.3 ps at
+                              FF from the mean, ``cfg_clk`` -10.6 and -8.4 ps (limit 30);
+                              fault caught at +70.4 ps
+``make check-vt``             PASS, SLVT 11.44% of 108,304 logic cells; bad copy caught
+``make scan-shift``           PASS, 8 chains, 12,217 flops; both bad copies caught
+``make check-reset``          PASS, 6 control outputs known 100 cycles after reset; both
+                              bad inputs caught
+``make check-latency``        PASS, setup and clip at most 24 cycles; both bad inputs caught
+``make flat-sta``             not run this round
+============================  ===========================================================
+
+Threshold-voltage round on F5 (F5V)
+-----------------------------------
+
+A cheaper round than ``make repair`` was written for misses this small
+(flow/lib/vt_round.tcl, ``make vt-round``): it reads the routed level with the
+sign-off run's parasitics, swaps to SLVT, in the same footprint, every LVT or
+RVT cell on the failing setup paths (clock nets excepted) and the drivers of
+nets over the slew limit, and writes the level for the flow's final stages. No
+cell moves and no wire changes, so the extraction stays valid. A first try
+through ``repair_timing -sequence vt_swap`` crashed (signal 11), and a second
+swapped clock buffers on the launch paths too, so the swaps are made directly
+and clock nets are skipped.
+
+::
+
+    vt before slow setup WNS   -12.5 ps TNS     -40.6 ps  hold WNS    27.4 ps TNS       0.0 ps
+    vt: u_out_pack/place21619 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL (slew)
+    vt: pass 1, 41 cells swapped on failing setup paths
+    vt after  slow setup WNS     8.2 ps TNS       0.0 ps  hold WNS    27.4 ps TNS       0.0 ps
+    vt after  fast setup WNS   296.4 ps TNS       0.0 ps  hold WNS     9.4 ps TNS       0.0 ps
+
+The slew net hardly moved (341.9 to 339.0 ps at FF in the flow's report): its
+wire, not its driver, sets the slew, so it needs a buffer and new wires, which
+is ``make repair``'s work. Its sign-off run (``make vt-signoff``, twelve jobs,
+26 min) gave:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 519 s
+            fail slew/func/FF: 26 pins over; worst u_out_pack/_4772_/A2 0.339 ns (at most 0.32), u_out_pack/_4900_/A2 0.339 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 527 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.008163, recorded as -0.014459 (within 0.0178)
+    SIGNOFF FAIL vpc (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is met at every corner (SS +8.2 ps) and the slew now passes at SS and
+TT; only FF remains, on the same 26 loads. The record check compares with
+F5S's recorded figures, so it fails on the improved setup slack until a
+passing run is recorded.
 
 What was not run
 ----------------
 
 - The late change's routing, fill and GDS, its sign-off and its views (E5 was
   stopped).
+- ``make repair`` on F5, which the slew net needs, and with it F5's sign-off
+  after repair; ``make flat-sta`` on F5.
 - flat-sta on F3 (no report.json), and ``make check-reset`` on F3, which
   make skipped after the latency failure.
 - A route of the placement changes: their effect on the first routing pass

@@ -57,9 +57,9 @@ gave SIGNOFF FAIL with 26 groups passed, grid, ir, rtl, drc and lvs among
 them, and two failed: setup at SS misses by 14.5 ps on 6 of 25,649
 endpoints, and one output-packing net with 129 loads has a routed slew of
 324 ps at SS and 342 ps at FF against 320. A Vt round on the routed level
-(F5V, no cell moved, no wire changed) closes the setup miss in the flow's
-own timing (+8.2 ps) but not the slew, which needs `make repair` and a
-reroute. Every own check passes on F5.
+(F5V, no cell moved, no wire changed) closes the setup miss at sign-off (SS
++8.2 ps, slack 36 of 36) and the slew at SS and TT, but not at FF (339 ps on
+the same net), which needs `make repair` and a reroute. Every own check passes on F5.
 
 The late change's round ran on F3's routed database (E5): 2,550 cells
 added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
@@ -72,11 +72,11 @@ yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F5S: SIGNOFF FAIL, 26 groups passed, failed slack (SS setup -14.5 ps on 6 endpoints) and electrical (slew on one net, 324 ps at SS, 342 ps at FF, limit 320). F3S and F3R together: every group but grid and ir (spares' supply pins, fixed in F5) | F5S, f049b4f (run from 834673b); F3S, F3R, 3c243a2 |
-| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F5S: -14.5 ps, TNS -48.6 ps on 6 endpoints (`u_clip_queue` to `u_assembly`); F5V, Vt round, flow's extracted timing: +8.2 ps. F3S: +5.0 ps (TT +213.0, FF +289.6). F5, flow: +7.3 ps after the tree, +14.2 ps after global route, -12.5 ps routed | F5S, F5V, f049b4f; F3S, 3c243a2 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F5V (F5 after the Vt round): SIGNOFF FAIL, 27 groups passed, slack met everywhere, failed electrical (slew at FF on one net, 339 ps against 320) and record (setup slack differs from F5S's recorded figure). F5S: 26 passed, failed slack (SS -14.5 ps) and electrical | F5V, F5S, f049b4f (run from 834673b and 0459101) |
+| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F5V: +8.2 ps (41 cells swapped to SLVT). F5S: -14.5 ps, TNS -48.6 ps on 6 endpoints. F3S: +5.0 ps. F5, flow: +7.3 ps after the tree, +14.2 ps after global route, -12.5 ps routed | F5V, F5S, f049b4f; F3S, 3c243a2 |
 | Hold, SS and FF, both modes | >= 0 | F5S: +9.4 ps worst. F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes | F5S, f049b4f; F3S, 3c243a2 |
 | Hold buffers | as few as the tree allows | F5: 6,961 (6,572 after the tree, 389 at global route); F3: 6,513; F6c: 7,125; F2: 11,707 | F5, f049b4f; F3, 3c243a2; F6c, bd273c2; F2, 980ea9b |
-| Slew and capacitance | Liberty and SDC limits | F5S: 13 pins over at SS (324.2 ps), 35 at FF (341.9 ps), all loads of `u_out_pack/net21617` (129 loads on one BUFx10); capacitance met. F3S: electrical passed, 13 of 13 items | F5S, f049b4f; F3S, 3c243a2 |
+| Slew and capacitance | Liberty and SDC limits | F5V: met at SS and TT; 26 pins over at FF, worst 339.0 ps, all loads of `u_out_pack/net21617` (129 loads on one buffer), open for `make repair`. F5S: 13 pins over at SS (324.2 ps), 35 at FF (341.9 ps). F3S: met | F5V, F5S, f049b4f; F3S, 3c243a2 |
 | Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
 | Port registers against the clock mean | within 30 ps at SS and FF | F5 (`make clock-report`, extracted): `clk` +18.7 ps at SS, +21.3 ps at FF; `cfg_clk` -10.6 and -8.4 ps; fault caught at +70.4 ps. F3O: `clk` -28.1 / +14.4 ps. F2: -43.7 ps, over | F5, f049b4f; F3O, 3c243a2 |
 | First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F5: 28,732 in the first pass, 4,180 after the second, clean after eight; routing stage 3 h 09 min, 41.0 GB peak. F3 (single-cut stacks): 28,701, 3 h 47 min, 39.8 GB. F6c (placed and globally routed only): densest 5 um bin 0.929 to 0.611, no bin over 0.8, for 8% more global-route wire and M2 use 45.4% against 38.6% | F5, f049b4f; F3, 3c243a2; F6c, bd273c2 |
@@ -141,11 +141,10 @@ Closed in this round:
 
 Open:
 
-- Neither level is signed off. F5S fails slack (SS setup -14.5 ps on six
-  endpoints) and electrical (one net's slew, up to 342 ps against 320). The
-  Vt round closes the setup miss in the flow's timing; the slew needs
-  `make repair`, whose reroute did not fit in this round, and then a sign-off
-  run of the repaired level.
+- Neither level is signed off. After the Vt round (F5V) the frozen level
+  fails only the slew at FF on one net (339 ps against 320) and the record
+  check; the slew needs `make repair`, whose reroute did not fit in this
+  round, and then a recorded sign-off run of the repaired level.
 - `make signoff` as committed would judge F5 itself, but F5 was built by an
   earlier commit whose pending list still held two stale rows, so its own
   sign-off run was stopped and F5S run from a later checkout.
