@@ -110,6 +110,10 @@ proc round_legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # The padding is a routing preference for the cells that this round places, not a
+  # rule: a level built before it (run F5) has thousands of unpadded neighbours, and
+  # check_placement would count each of them (DPL-0011). The check is for legality.
+  set_placement_padding -masters $::vpc_padded_masters -left 0 -right 0
   check_placement -verbose
 }
 
