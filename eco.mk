@@ -106,7 +106,7 @@ ECO_OUT = $(SIGNOFF_OUT)/eco
 
 eco-signoff:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(ECO_RESULTS)/6_final.odb > $(ECO_OUT).odb.sha256
-	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_OUT)
+	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) $(SIGNOFF_FLAGS) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_OUT)
 
 # The sixteen SRAMs keep their origin, orientation and status through the round
 ECO_MACRO_DIR = $(CURDIR)/build/targets/eco_macros

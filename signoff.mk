@@ -73,10 +73,14 @@ release:
 	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes
-# Each run's database is recorded by content beside its folder, for the views
+# Each run's database is recorded by content beside its folder, for the views.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run (its record check
+# compares the main figures with that file, within 2%).
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(RESULTS)/6_final.odb > $(FULL_OUT).odb.sha256
-	signoff run signoff/vpc.toml -j $(FULL_JOBS) --out $(FULL_OUT)
+	signoff run signoff/vpc.toml $(SIGNOFF_FLAGS) -j $(FULL_JOBS) --out $(FULL_OUT)
 
 # The project's own scripts, for the targets that the command does not judge
 own-checks:
@@ -188,7 +192,7 @@ vt-round:
 
 vt-signoff:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(VT_RESULTS)/6_final.odb > $(VT_OUT).odb.sha256
-	signoff run signoff/vpc.toml -D variant=$(VT_VARIANT) -j $(FULL_JOBS) --out $(VT_OUT)
+	signoff run signoff/vpc.toml -D variant=$(VT_VARIANT) $(SIGNOFF_FLAGS) -j $(FULL_JOBS) --out $(VT_OUT)
 
 # The edits and legalization alone, on the database of this variant, without routing
 repair-dry:
@@ -198,4 +202,4 @@ repair-dry:
 # The sign-off command on the repaired level
 repair-signoff:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(REPAIR_RESULTS)/6_final.odb > $(REPAIR_OUT).odb.sha256
-	signoff run signoff/vpc.toml -D variant=$(REPAIR_VARIANT) -j $(FULL_JOBS) --out $(REPAIR_OUT)
+	signoff run signoff/vpc.toml -D variant=$(REPAIR_VARIANT) $(SIGNOFF_FLAGS) -j $(FULL_JOBS) --out $(REPAIR_OUT)
