@@ -60,14 +60,17 @@ ECO_HOLD_MARGIN ?= 5
 # through the whole die even for a few thousand nets: in run E5 it held 31 GB on
 # four threads 17 minutes into its first pass, as much as a full route.
 ECO_MIN_FREE_GB ?= 40
+# Minutes that the round waits for that memory before it stops (a sign-off run
+# beside it ends within about half an hour)
+ECO_WAIT_MIN ?= 45
 ECO_DRY ?= 0
 ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF=$(ECO_START_SPEF) \
   VPC_ECO_OLD_UNITS=$(ECO_OLD_UNITS) VPC_ECO_NEW_UNITS=$(ECO_NEW_UNITS) \
   VPC_ECO_UNITS="$(ECO_UNITS)" VPC_ECO_CONES=$(ECO_CONES) VPC_ECO_DRY=$(ECO_DRY) \
-  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VPC_ECO_MIN_FREE_GB=$(ECO_MIN_FREE_GB)
+  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VPC_ECO_MIN_FREE_GB=$(ECO_MIN_FREE_GB) VPC_ECO_WAIT_MIN=$(ECO_WAIT_MIN)
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco-round eco eco-dry eco-signoff eco-macros eco-macros-bad
+.PHONY: eco-synth eco-round eco eco-layout eco-dry eco-signoff eco-macros eco-macros-bad
 
 # Synthesize the patched RTL with the frozen flow's synthesis
 eco-synth: eco-sources
@@ -91,6 +94,10 @@ eco-round:
 # GDS. The do- targets start from the round's database; the plain ones would rebuild
 # the earlier stages of the variant from the patched netlist.
 eco: eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+# From the patched synthesis on, for a restart after eco-synth
+eco-layout:
 	$(MAKE) --no-print-directory eco-round ECO_DRY=0
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

@@ -1460,15 +1460,30 @@ if {$dry} {
   exit 0
 }
 
-# Detailed routing reads the whole level: stop before it where the machine lacks
-# the memory, rather than push other jobs into swap
-set handle [open /proc/meminfo]
-regexp {MemAvailable:\s+([0-9]+)} [read $handle] -> available
-close $handle
-set available_gb [expr {$available / 1048576.0}]
-if {$available_gb < $::env(VPC_ECO_MIN_FREE_GB)} {
-  puts [format "eco: FAIL, %.1f GB of memory available, detailed routing needs %s" $available_gb $::env(VPC_ECO_MIN_FREE_GB)]
-  exit 1
+# Detailed routing reads the whole level: its first pass works through the whole
+# die even for a round's few thousand nets (run R1, 25 nets: 42 GB on eight
+# threads). Wait up to VPC_ECO_WAIT_MIN minutes for the memory, polling every
+# 30 s, then stop rather than push other jobs into swap.
+proc eco_available_gb {} {
+  set handle [open /proc/meminfo]
+  set found [regexp {MemAvailable:\s+([0-9]+)} [read $handle] -> available]
+  close $handle
+  if {!$found} {
+    puts "eco: FAIL, no MemAvailable line in /proc/meminfo"
+    exit 1
+  }
+  return [expr {$available / 1048576.0}]
+}
+set wait_min [expr {[info exists ::env(VPC_ECO_WAIT_MIN)] ? $::env(VPC_ECO_WAIT_MIN) : 0}]
+set wait_end [expr {[clock seconds] + 60 * $wait_min}]
+while {[set available_gb [eco_available_gb]] < $::env(VPC_ECO_MIN_FREE_GB)} {
+  if {[clock seconds] >= $wait_end} {
+    puts [format "eco: FAIL, %.1f GB of memory available after %s min, detailed routing needs %s" \
+      $available_gb $wait_min $::env(VPC_ECO_MIN_FREE_GB)]
+    exit 1
+  }
+  eco_step [format "waiting for memory: %.1f GB available, %s needed" $available_gb $::env(VPC_ECO_MIN_FREE_GB)]
+  after 30000
 }
 round_route eco $touched
 eco_step "routed [dict size $touched] nets again"
