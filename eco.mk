@@ -56,10 +56,11 @@ ECO_START_SPEF ?= $(FROZEN_RESULTS)/6_final.spef
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 
-# Free memory in GB that the round's detailed routing needs. The router works
-# through the whole die even for a few thousand nets: in run E5 it held 31 GB on
-# four threads 17 minutes into its first pass, as much as a full route.
-ECO_MIN_FREE_GB ?= 40
+# Free memory in GB that the round's detailed routing needs. With the other nets
+# held (round_route, the default) the router peaked at 18.2 GB for run R2's 25
+# nets; with every net open (VPC_ROUND_ROUTE=full) it works through the whole die
+# and held 43 GB in run R1, as much as a full route.
+ECO_MIN_FREE_GB ?= $(if $(filter full,$(VPC_ROUND_ROUTE)),45,24)
 # Minutes that the round waits for that memory before it stops (a sign-off run
 # beside it ends within about half an hour)
 ECO_WAIT_MIN ?= 45

@@ -212,6 +212,21 @@ variant ``lanes2_repair``, which ``make repair-signoff`` judges
 routing and prints what the round would change. The clock tree is not
 edited by the round.
 
+Both rounds on the routed level (repair and late change) route their nets
+with every other net held (flow/lib/round.tcl, ``round_route``). The
+detailed router takes every net that has a global-route guide, and the
+incremental global route leaves one on every net, so without the hold a
+round of 25 nets rerouted the whole level (run R1: 47 minutes a pass at
+42 GB, like a full route). While the router runs, each other routed signal
+net has its wire detached and kept, its guides cleared, and its shapes
+copied into special wires, which the router treats as fixed metal; the
+copies are exact for vias and patches, and each segment end is extended by
+half the width or the point's own extension, whichever is larger. After
+routing the special wires are removed and each kept wire is attached to its
+net again, and the round stops if a held net did not get its own wire back.
+``VPC_ROUND_ROUTE=full`` opens every net to the router instead.
+``make round-test`` (in CI) checks the copy and the hold on a small wire.
+
 ``make signoff`` runs the round only where the build needs it: when the
 sign-off run of the routed level has a setup, hold, slew or load item that
 failed or is open (scripts/needs_repair.py reads its report), the round

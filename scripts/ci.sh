@@ -26,6 +26,7 @@ step() {
 verification() {
   step model make --no-print-directory model-test
   step lock signoff lock
+  step round make --no-print-directory round-test
   step bench make --no-print-directory bench
   step mutants make --no-print-directory mutants
   step coverage make --no-print-directory coverage
@@ -63,7 +64,7 @@ grep -h "^PASS\|^FAIL\|^N/A" "$LOGS"/floorplan.log 2>/dev/null | sed 's/^/ci: fl
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
-expected=10
+expected=11
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "ci: $missing steps left no verdict"

@@ -1460,10 +1460,11 @@ if {$dry} {
   exit 0
 }
 
-# Detailed routing reads the whole level: its first pass works through the whole
-# die even for a round's few thousand nets (run R1, 25 nets: 42 GB on eight
-# threads). Wait up to VPC_ECO_WAIT_MIN minutes for the memory, polling every
-# 30 s, then stop rather than push other jobs into swap.
+# Detailed routing reads the whole level: with the other nets held it peaked at
+# 18.2 GB for run R2's 25 nets, and with every net open its first pass works
+# through the whole die (run R1: 43 GB on eight threads). Wait up to
+# VPC_ECO_WAIT_MIN minutes for the memory, polling every 30 s, then stop rather
+# than push other jobs into swap.
 proc eco_available_gb {} {
   set handle [open /proc/meminfo]
   set found [regexp {MemAvailable:\s+([0-9]+)} [read $handle] -> available]

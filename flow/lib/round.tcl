@@ -167,7 +167,22 @@ proc round_edits {} {
 }
 
 # Route the touched nets again, globally from the incremental start and then in
-# detail, and stop if any net is left open
+# detail, and stop if any net is left open.
+#
+# The detailed router takes every net that has a guide, and the incremental global
+# route leaves one on every net: on run F5, a round of 25 nets (R1) rerouted the
+# whole level, 47 minutes a pass at 42 GB. So every other routed signal net is held
+# while the router runs: its wire is detached from it and kept as it is, its guides
+# are cleared, its cell pins are disconnected from it, and it carries its shapes as
+# special wires, which the router treats as fixed metal. After routing the special
+# wires go, the pins are connected again and each kept wire is attached to its net
+# again, so the held nets leave the round exactly as they came in. The pins go
+# because the router writes an access point back for every pin of a signal net,
+# and crashed on those of special nets (run R2, dbITerm::setAccessPoint); asked
+# to take the access points from the database instead (-no_pin_access), it
+# worked through the whole die again (run R3). Ports stay on their nets: the
+# router crashed on a port without a net (run R5, TopLayerBTermHandler).
+# VPC_ROUND_ROUTE = full routes with every net open to the router instead.
 proc round_route {tag touched} {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -176,15 +191,197 @@ proc round_route {tag touched} {
     }
   }
   global_route -end_incremental
+  set mode [expr {[info exists ::env(VPC_ROUND_ROUTE)] ? $::env(VPC_ROUND_ROUTE) : "local"}]
+  if {$mode ni {local full}} {
+    puts "$tag: FAIL, VPC_ROUND_ROUTE is $mode, not local or full"
+    exit 1
+  }
+  set held {}
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+  if {$mode eq "local"} {
+    set held [round_hold_nets $tag $touched]
+  }
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route {*}$route_args
+  if {$mode eq "local"} {
+    round_release_nets $tag $held
+  }
   if {![design_is_routed]} {
     puts "$tag: FAIL, nets are left unrouted"
     exit 1
   }
+}
+
+# Hold every routed signal net outside the touched ones (see round_route). Returns
+# a list of {net wire swire iterms}.
+proc round_hold_nets {tag touched} {
+  global round_dont_touch
+  set decoder [odb::dbWireDecoder]
+  set held {}
+  set boxes 0
+  # Pins of do-not-touch nets and cells cannot be disconnected (ODB-0372): the
+  # marks are lifted while the nets are held and set again on release
+  set block [ord::get_db_block]
+  set round_dont_touch [dict create nets {} insts {}]
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      dict lappend round_dont_touch nets $net
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict lappend round_dont_touch insts $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    incr boxes [round_wire_boxes $decoder $wire $swire]
+    $wire detach
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend held [list $net $wire $swire $iterms]
+  }
+  puts "$tag: held [llength $held] routed nets as fixed metal ($boxes shapes), routing [dict size $touched] nets"
+  return $held
+}
+
+# Undo round_hold_nets, and check that every held net has its wire back
+proc round_release_nets {tag held} {
+  global round_dont_touch
+  foreach item $held {
+    lassign $item net wire swire iterms
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+  }
+  foreach item $held {
+    lassign $item net wire swire iterms
+    if {[$net getWire] ne $wire || [$net isSpecial] || [llength [$net getSWires]] != 0
+        || [llength [$net getITerms]] != [llength $iterms]} {
+      puts "$tag: FAIL, held net [$net getName] did not get its wire back"
+      exit 1
+    }
+  }
+  foreach net [dict get $round_dont_touch nets] {
+    $net setDoNotTouch 1
+  }
+  foreach inst [dict get $round_dont_touch insts] {
+    $inst setDoNotTouch 1
+  }
+  puts "$tag: released [llength $held] held nets with their wires and pins;\
+    [llength [dict get $round_dont_touch nets]] nets and [llength [dict get $round_dont_touch insts]] cells do-not-touch again"
+}
+
+# Copy a wire's shapes into a special wire: each segment as a box of the path's
+# width, its ends extended by half the width or the point's own extension where
+# that is larger, each via as the same via, each patch rectangle as itself.
+# Returns the number of shapes.
+proc round_wire_boxes {decoder wire swire} {
+  set end $::odb::dbWireDecoder_END_DECODE
+  $decoder begin $wire
+  set count 0
+  set layer NULL
+  set half 0
+  set virtual 0
+  set prev {}
+  set ndr NULL
+  set rect_at -1
+  while {[set op [$decoder next]] != $end} {
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        # PATH, JUNCTION, SHORT, VWIRE: a new path; its first point follows
+        set layer [$decoder getLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        set virtual [expr {$op == 2 || $op == 3}]
+        set prev {}
+        set ndr NULL
+      }
+      11 {
+        # RULE: the path's non-default width
+        set rule [$decoder getRule]
+        set ndr [$rule getNonDefaultRule]
+        set half [expr {[$rule getWidth] / 2}]
+      }
+      4 - 5 {
+        # POINT, POINT_EXT
+        if {$op == 4} {
+          lassign [$decoder getPoint] x y
+          set ext $half
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+          set ext [expr {max($ext, $half)}]
+        }
+        set layer [$decoder getLayer]
+        if {[llength $prev] && !$virtual && ($x != [lindex $prev 0] || $y != [lindex $prev 1])} {
+          lassign $prev px py pext
+          if {$y == $py} {
+            set box [list [expr {min($x, $px)}] [expr {$y - $half}] [expr {max($x, $px)}] [expr {$y + $half}]]
+            set left [expr {$x < $px ? $ext : $pext}]
+            set right [expr {$x < $px ? $pext : $ext}]
+            lset box 0 [expr {[lindex $box 0] - $left}]
+            lset box 2 [expr {[lindex $box 2] + $right}]
+          } elseif {$x == $px} {
+            set box [list [expr {$x - $half}] [expr {min($y, $py)}] [expr {$x + $half}] [expr {max($y, $py)}]]
+            set low [expr {$y < $py ? $ext : $pext}]
+            set high [expr {$y < $py ? $pext : $ext}]
+            lset box 1 [expr {[lindex $box 1] - $low}]
+            lset box 3 [expr {[lindex $box 3] + $high}]
+          } else {
+            error "round_wire_boxes: diagonal segment on [[$wire getNet] getName]"
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+          incr count
+        }
+        set prev [list $x $y $ext]
+      }
+      6 - 7 {
+        # VIA, TECH_VIA at the last point; the path goes on in the via's other layer
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $prev x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        incr count
+        set layer [$decoder getLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        if {$ndr ne "NULL" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
+          set half [expr {[$rule getWidth] / 2}]
+        }
+        set prev [list $x $y $half]
+      }
+      8 {
+        # RECT, relative to the last point. The decoder's getRect takes no Tcl
+        # arguments, so its four offsets are read from the wire's own encoding:
+        # the next RECT opcode (14 under the opcode mask 0x1f) and three operands.
+        while {[incr rect_at] < [$wire length] && ([$wire getOpcode $rect_at] & 31) != 14} {}
+        if {$rect_at + 3 >= [$wire length]} {
+          error "round_wire_boxes: no RECT opcode on [[$wire getNet] getName]"
+        }
+        lassign [lmap i {0 1 2 3} {$wire getData [expr {$rect_at + $i}]}] x1 y1 x2 y2
+        incr rect_at 3
+        lassign $prev x y
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # Fill, and write the routed level for the flow's final stage
