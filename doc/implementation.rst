@@ -218,12 +218,18 @@ detailed router takes every net that has a global-route guide, and the
 incremental global route leaves one on every net, so without the hold a
 round of 25 nets rerouted the whole level (run R1: 47 minutes a pass at
 42 GB, like a full route). While the router runs, each other routed signal
-net has its wire detached and kept, its guides cleared, and its shapes
-copied into special wires, which the router treats as fixed metal; the
-copies are exact for vias and patches, and each segment end is extended by
-half the width or the point's own extension, whichever is larger. After
-routing the special wires are removed and each kept wire is attached to its
-net again, and the round stops if a held net did not get its own wire back.
+net has its wire detached and kept, its guides cleared, its cell pins
+disconnected (ports stay), and its shapes copied into special wires, which
+the router treats as fixed metal; the copies are exact for vias and patches,
+and each segment end is extended by half the width or the point's own
+extension, whichever is larger. Do-not-touch marks are lifted meanwhile,
+since a marked net's pins cannot be disconnected. After routing the special
+wires are removed, the pins connected and each kept wire attached to its net
+again, the marks set again, and the round stops if a held net did not get
+its own wire and pins back. The pins go because the router writes an access
+point back for every pin of a signal net and crashed on those of special
+nets (run R2); with the access points taken from the database instead
+(``-no_pin_access``) it worked through the whole die again (run R3).
 ``VPC_ROUND_ROUTE=full`` opens every net to the router instead.
 ``make round-test`` (in CI) checks the copy and the hold on a small wire.
 
@@ -264,10 +270,12 @@ fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells
 repairs the changed nets, and routes them incrementally. The flow's fill,
 final netlist, SPEF and GDS follow (``do-finish``, ``do-gds``), and
 reports/asap7/vpc/lanes2_eco/eco_counts.txt gives the edit counts under the
-names of the level's goals. ``make eco-dry`` stops before routing. The
-round stops before detailed routing when less than 40 GB of memory is free,
-because the router works through the whole die even for the few thousand
-nets of the round and needs about as much memory as a full route.
+names of the level's goals. ``make eco-dry`` stops before routing, and
+``make eco-layout`` starts again after the patched synthesis. Before
+detailed routing the round waits up to 45 minutes (``ECO_WAIT_MIN``) for
+24 GB of free memory with the other nets held, or 45 GB with
+``VPC_ROUND_ROUTE=full``, where the router works through the whole die, and
+stops if the memory does not come.
 
 The sign-off command's ``[frozen]`` table keeps the outline, the pins, their
 order and the placement of every cell outside the four changed units.

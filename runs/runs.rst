@@ -332,11 +332,41 @@ were made between commits; their RTL is described in the record.
      - r13_fourth_pass.rst
    * - F5
      - f049b4f
-     - clean make signoff, routing when the round ended
-     - n/a
-     - n/a
-     - n/a
+     - clean make signoff to GDS (routing 3 h 09 min); sign-off F5S from 834673b
+     - -14.5 (F5S)
+     - -48.6
+     - +9.4
      - 0
-     - 28,732 after the first pass
+     - 0 (28,732 after the first pass)
      - n/a
      - r13_fourth_pass.rst
+   * - R1
+     - f31f2d6 on F5
+     - make repair, every net open to the router; stopped by DRT-1231 after 112 min
+     - +12.4 (placement estimate on 25 nets)
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 404 after the second pass
+     - n/a
+     - r14_fifth_pass.rst
+   * - R2 to R5
+     - working tree on F5
+     - make repair with the other nets held: R2 routed in 19 min (0 violations) and crashed writing access points; R3 to R5 stopped at the next trap
+     - as R1
+     - 0
+     - as R1
+     - n/a
+     - 0 (R2)
+     - n/a
+     - r14_fifth_pass.rst
+   * - R6
+     - 6aacfdb on F5
+     - make repair with the other nets held, cell pins disconnected
+     - as R1
+     - 0
+     - as R1
+     - n/a
+     - see record
+     - n/a
+     - r14_fifth_pass.rst

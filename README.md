@@ -61,12 +61,24 @@ endpoints, and one output-packing net with 129 loads has a routed slew of
 +8.2 ps, slack 36 of 36) and the slew at SS and TT, but not at FF (339 ps on
 the same net), which needs `make repair` and a reroute. Every own check passes on F5.
 
+`make repair` on F5 (runs R1 to R6, runs/r14_fifth_pass.rst) puts 13
+buffers on 10 nets and swaps one cell to SLVT, for SS setup +12.4 ps in the
+round's own timing (placement estimates on the 25 changed nets). With every
+net open, the router rerouted the whole level for those 25 nets (47 minutes
+a pass at 42 GB) and stopped on a pin that the round had not touched (R1,
+DRT-1231). The rounds now hold every other net as fixed metal while they
+route (commit 6aacfdb): the same 25 nets routed in 19 minutes at 18 GB (R2).
+With the pins of the held nets disconnected, as the router needs, the
+routing of R6 came down to 2 to 6 violations within nine passes and stayed
+there through its 53rd pass (a few minutes each, up to 17 for the stubborn
+passes) when this round ended, so the repaired level is not yet judged.
+
 The late change's round ran on F3's routed database (E5): 2,550 cells
 added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
 goals, and setup and hold repaired back to the frozen figures. Its detailed
-routing was stopped to keep a full route beside it alive, since the router
-needs about 31 GB or more even for the round, so `vpc_eco` has no layout
-yet.
+routing was stopped to keep a full route beside it alive, so `vpc_eco` has
+no layout yet; with the other nets held, its routing no longer needs a full
+route's time and memory, but it has not run on a signed-off level.
 
 ### vpc (frozen RTL)
 
@@ -97,7 +109,7 @@ yet.
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
-| CI time | about 20 minutes | 40 min 45 s on a clean clone of 0aba251 with 4 flow threads and 2 sign-off jobs beside F5's router: flow 37 min (synthesis 8 min 25 s, global placement with the region spread 15 min 11 s), bench, mutants, coverage and eco-bench 15 min in parallel, checks 3.5 min. CI3: 39 min | CI4, 0aba251; CI3, 2818434 |
+| CI time | about 20 minutes | CI5: 11 passed, 0 failed, 43 min 22 s on a clean clone of 6aacfdb with 4 flow threads and 2 sign-off jobs beside run R6's router (8 threads): flow 39 min, verification steps 15 min in parallel, checks 3 min. CI4: 40 min 45 s | CI5, 6aacfdb; CI4, 0aba251 |
 
 ### vpc_eco (late change, round run up to routing)
 
@@ -112,56 +124,49 @@ yet.
 
 Closed in this round:
 
-- F3's last sign-off groups (F3R): rtl, drc, routing, power, gatesim and
-  mutants passed, and the pending row for the reciprocal's registers is
-  removed.
-- The own checks on a routed level (F3O): port registers within 28.1 ps of
-  the clock mean at SS and FF (F2: 43.7 ps), scan shift through the routed
-  netlist, SLVT share. The bench latency check had no class for the
-  `status_poll` run's passes and failed on them; it now reads them.
-- `make signoff` builds and judges both levels: the frozen level, the late
-  change as a round on the signed-off variant with its sign-off and the
-  SRAM placement check, the views of both, and the release runs once nothing
-  is pending. The SRAM placement check fails on a copy with one SRAM
-  mirrored.
-- The late change's round on a routed database, up to detailed routing
-  (E5), within the level's goals for added, removed and resized cells and
-  rerouted nets.
-- A clean build of the frozen level to GDS in one go (F5, routing 3 h 09
-  min), with grid, ir (VDD 1.48%, VSS 2.21%), rtl, drc, lvs and 21 other
-  groups passing at sign-off and every own check passing; the pending list is
-  empty.
-- A Vt round on the routed level (`make vt-round`) for small setup misses,
-  with no cell moved and no wire changed.
-- Two placement causes of the router's first-pass violations, each with a
-  change in the flow (F6, placement only): cells pushed out of the moved
-  regions onto the east strip, now placed again by an incremental global
-  placement, and the multi-input gates' crowded M2 pins, now padded by a
-  site on each side.
+- The rounds on the routed level (repair and late change) route their nets
+  with every other net held as fixed metal, so that a round no longer costs
+  a full route: 25 nets in 19 minutes at 18 GB (R2) against 47 minutes a
+  pass at 42 GB with every net open (R1). `make round-test` checks the
+  hold in CI.
+- The rounds' legality check no longer trips on the gate padding of levels
+  built before it (F5: 4,676 cells).
+- The late change's round waits for the router's memory instead of
+  stopping, and sign-off targets take `SIGNOFF_FLAGS=--record`.
 
 Open:
 
-- Neither level is signed off. After the Vt round (F5V) the frozen level
-  fails only the slew at FF on one net (339 ps against 320) and the record
-  check; the slew needs `make repair`, whose reroute did not fit in this
-  round, and then a recorded sign-off run of the repaired level.
+- Neither level is signed off. The last sign-off runs are F5S (setup -14.5
+  ps at SS, one net's slew 342 ps at FF) and F5V (after the Vt round: only
+  that slew, 339 ps at FF, and the record check). `make repair` on F5 has
+  its edits (13 buffers, one Vt swap, setup +12.4 ps in its own timing) but
+  no routed result yet: R6 (the other nets held, cell pins disconnected)
+  went from 430 violations after its first pass to 2 to 6 from the ninth
+  pass on, and was still in its 53rd pass (4 violations) when this round
+  ended, so the repaired level has no GDS and no sign-off run. Next: read the
+  stubborn violations' place (the held copies extend every segment end by at
+  least half the width, which may stand over real ends), then the recorded
+  sign-off run of the repaired level, flat-sta on it, and `make eco` on it.
 - `make signoff` as committed would judge F5 itself, but F5 was built by an
   earlier commit whose pending list still held two stale rows, so its own
-  sign-off run was stopped and F5S run from a later checkout.
-- The late change's detailed routing needs the machine to itself (31 GB and
-  rising 17 minutes into its first pass), so `vpc_eco` has no routed
-  database, sign-off, `[frozen]` comparison or views, and there is no
-  release.
+  sign-off run was stopped and F5S run from a later checkout. F5 was also
+  built before the gate padding and the region spread of commit 0aba251, so
+  a clean `make signoff` today builds a different layout, and runs/signoff.csv
+  holds F5S's figures.
+- `vpc_eco` has no routed database, sign-off, `[frozen]` comparison or
+  views, and there is no release. The round (E5, on F3) is within the
+  level's goals up to routing.
 - The placement changes of F6 are not detail-routed, so their effect on the
   first routing pass and the routing time (3 h 47 min on F3) is not
   measured; the spread lowers the peaks but adds 8% of wire and 17% of M2
-  demand. Detailed routing still needs about 39 GB on eight threads.
+  demand. A full detailed route still needs about 40 GB on eight threads.
 - The placed IR estimate reads over 3% even with three-cut stacks (VDD
   3.78%, VSS 3.59% at SS on F3's placement, default activity), though
   sign-off measured 1.48% and 2.22% on F1.
 - `make flat-sta` has not run on a routed level, since it needs a finished
   sign-off run's report.
-- CI takes about 40 minutes against its 20-minute aim.
+- CI takes about 43 minutes (CI5, beside a router) against its 20-minute
+  aim.
 - Two mutants of the frozen design survive, as before: a carry-save bit of
   the snap that no legal operand was seen to reach, and the vertex-queue read
   address, since the queue is always bypassed (runs/r05_mutants.rst).
@@ -186,7 +191,8 @@ Open:
 | `make signoff` | Both levels from a clean checkout: `signoff-frozen` (the frozen level to GDS, the flow's routed timing, the sign-off command, the repair round where needed, every own check), `signoff-eco` (the late change's round on the signed-off variant, its sign-off, the SRAM placement check and the own checks of a routed level), the views of both, and `make release` when signoff/pending is empty (most of a day; not in CI) |
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
-| `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets), the same round stopped before routing, and the sign-off command on its result; `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
+| `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets with every other net held as fixed metal), the same round stopped before routing, and the sign-off command on its result (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
+| `make round-test` | Unit test of the rounds' held-net routing on a small wire (in CI) |
 | `make vt-round`, `make vt-signoff` | Vt swaps of the same footprint on the routed level into the variant `lanes2_vt` (cells on failing setup paths and drivers of nets over the slew limit, clock nets excepted), then the flow's final stages, and the sign-off command on it |
 | `make views` | The hand-off views of the routed level (the repaired one where it exists) in build/views/VARIANT: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and an SDC for each mode, then their check, which includes a timing model with two corners loaded that must be refused (`make views-fault`); `VIEWS_VARIANT=lanes2_eco` for the late change |
 | `make eco-sources`, `make eco-bench` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench on them (in CI) |
