@@ -1,5 +1,5 @@
 Repair round on F5 and routing with the other nets held (runs R1 to R6, CI5)
-===========================================================================
+============================================================================
 
 Run F5's sign-off (F5S) failed on setup at SS (-14.5 ps on 6 endpoints) and
 on the slew of one output-packing net (129 loads on one buffer, 342 ps at FF
