@@ -291,9 +291,12 @@ proc round_release_nets {tag held} {
 }
 
 # Copy a wire's shapes into a special wire: each segment as a box of the path's
-# width, its ends extended by half the width or the point's own extension where
-# that is larger, each via as the same via, each patch rectangle as itself.
-# Returns the number of shapes.
+# width, each end extended by the point's own extension where it has one and by
+# half the width otherwise, each via as the same via, each patch rectangle as
+# itself. Returns the number of shapes. The router writes an extension of 0 on
+# some ends (F5: 3,133 on M2, M4 and M6 in 20,000 nets), which a copy with half
+# the width would overstate; with exact ends (run R7) the router's passes went
+# as in run R6, so those ends were not what kept R6 at a few violations.
 proc round_wire_boxes {decoder wire swire} {
   set end $::odb::dbWireDecoder_END_DECODE
   $decoder begin $wire
@@ -327,7 +330,6 @@ proc round_wire_boxes {decoder wire swire} {
           set ext $half
         } else {
           lassign [$decoder getPoint_ext] x y ext
-          set ext [expr {max($ext, $half)}]
         }
         set layer [$decoder getLayer]
         if {[llength $prev] && !$virtual && ($x != [lindex $prev 0] || $y != [lindex $prev 1])} {

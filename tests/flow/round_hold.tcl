@@ -25,7 +25,8 @@ proc expect {what got want} {
 }
 
 # n1: M2 from (1000,2000) to (5000,2000), VIA23, M3 up to (5000,9000) with a patch
-# there, and a branch from the M2 corner down to (5000,100) with an extension of 30
+# there, a branch from the M2 corner down to (5000,100) with an extension of 30,
+# and one east to (9000,2000) with an extension of 0
 set net [odb::dbNet_create $block n1]
 set port [odb::dbBTerm_create $net p1]
 set wire [odb::dbWire_create $net]
@@ -39,6 +40,8 @@ $encoder addPoint 5000 9000
 $encoder addRect -10 -10 10 10
 $encoder newPath $corner ROUTED
 $encoder addPoint 5000 100 30
+$encoder newPath $corner ROUTED
+$encoder addPoint 9000 2000 0
 $encoder end
 
 set swire [odb::dbSWire_create $net ROUTED]
@@ -51,10 +54,10 @@ foreach box [$swire getWires] {
     lappend boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
-expect "shape count" $count 5
+expect "shape count" $count 6
 expect "boxes" [lsort $boxes] [lsort {
   {M2 991 1991 5009 2009} {via VIA23 5000 2000} {M3 4991 1991 5009 9009}
-  {M3 4990 8990 5010 9010} {M2 4991 70 5009 2009}}]
+  {M3 4990 8990 5010 9010} {M2 4991 70 5009 2009} {M2 4991 1991 9000 2009}}]
 odb::dbSWire_destroy $swire
 
 # Hold and release: the net is special with one special wire and no wire while
