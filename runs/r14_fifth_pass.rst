@@ -1,4 +1,4 @@
-Repair round on F5 and routing with the other nets held (runs R1 to R6, CI5)
+Repair round on F5 and routing with the other nets held (runs R1 to R7, CI5)
 ============================================================================
 
 Run F5's sign-off (F5S) failed on setup at SS (-14.5 ps on 6 endpoints) and
@@ -54,6 +54,7 @@ R4     held nets' cell pins disconnected           ODB-0372: a do-not-touch net'
 R5     do-not-touch marks lifted while held        crash reading the design (TopLayerBTermHandler) on
                                                    ports left without a net
 R6     ports kept on their held nets               see below
+R7     as R6, held segment ends copied exactly     see below
 =====  ==========================================  ==================================================
 
 The router takes every net that has a global-route guide, and the
@@ -80,15 +81,22 @@ R6 (held, ports kept):
     peak 20.0 GB; at 05:31 the 53rd pass (a stubborn-tiles pass) had run 17 min
 
 The router came down to a handful of violations within nine passes and did
-not clear them in the next forty; R2, with the held nets' pins still on
-their special nets, had cleared the same nets in seven passes. R6 was still
-routing when this round ended, so the repaired level has no GDS, no
-sign-off run and no own checks. The violations' layers and places were not
-read (the router writes its report at the end). One cause to look at first:
-each held segment end is copied with at least half the wire's width of
-extension, which stands over an end that the router wrote shorter, so the
-router may see a spacing violation to held metal that the layout does not
-have; sign-off's deck on the written GDS would tell.
+not clear them in the next forty-five; R2, with the held nets' pins still on
+their special nets, had cleared the same nets in seven passes. R6 was
+stopped by hand in its 54th pass. The violations' layers and places were not
+read (the router writes its report at the end).
+
+The first suspect was the held copy: each segment end was copied with at
+least half the wire's width of extension, and the router writes an
+extension of 0 on some ends (a count on F5: 3,133 such points on M2, M4 and
+M6 in 20,000 nets), so the copy stood over those ends. R7 copies each end
+exactly (commit e4b3528; ``make round-test`` has an end with an
+extension of 0) and ran on twelve threads: its passes went 430, 77, 42, 15,
+9, 9, 3, 3, exactly as R6's, so the extensions were not the cause. R7 was
+still routing when this round ended. What differs from R2 is that the held
+nets' cell pins are off their nets, so the next thing to read is where the
+last violations stand against those pins; the other way is R2's hold with
+the access-point crash found and avoided.
 
 CI on a clean clone (CI5)
 -------------------------
@@ -101,7 +109,8 @@ early sign-off 3 min.
 Still open
 ----------
 
-- The repaired level's routing (R6) and its recorded sign-off run; then
-  flat-sta on it, and the late change's round on it.
+- The repaired level's routing (R6, R7: a few violations left) and its
+  recorded sign-off run; then flat-sta on it, and the late change's round on
+  it.
 - F5 predates the gate padding and region spread (commit 0aba251), so a
   clean ``make signoff`` today builds a layout that no run has routed.

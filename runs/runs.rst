@@ -360,13 +360,13 @@ were made between commits; their RTL is described in the record.
      - 0 (R2)
      - n/a
      - r14_fifth_pass.rst
-   * - R6
-     - 6aacfdb on F5
-     - make repair with the other nets held, cell pins disconnected
+   * - R6, R7
+     - 6aacfdb on F5; R7 with exact held ends
+     - make repair with the other nets held, cell pins disconnected; stopped in routing
      - as R1
      - 0
      - as R1
      - n/a
-     - see record
+     - 2 to 7 from the ninth pass (R6, to its 54th); R7 the same through its eighth
      - n/a
      - r14_fifth_pass.rst

@@ -61,7 +61,7 @@ endpoints, and one output-packing net with 129 loads has a routed slew of
 +8.2 ps, slack 36 of 36) and the slew at SS and TT, but not at FF (339 ps on
 the same net), which needs `make repair` and a reroute. Every own check passes on F5.
 
-`make repair` on F5 (runs R1 to R6, runs/r14_fifth_pass.rst) puts 13
+`make repair` on F5 (runs R1 to R7, runs/r14_fifth_pass.rst) puts 13
 buffers on 10 nets and swaps one cell to SLVT, for SS setup +12.4 ps in the
 round's own timing (placement estimates on the 25 changed nets). With every
 net open, the router rerouted the whole level for those 25 nets (47 minutes
@@ -69,9 +69,10 @@ a pass at 42 GB) and stopped on a pin that the round had not touched (R1,
 DRT-1231). The rounds now hold every other net as fixed metal while they
 route (commit 6aacfdb): the same 25 nets routed in 19 minutes at 18 GB (R2).
 With the pins of the held nets disconnected, as the router needs, the
-routing of R6 came down to 2 to 6 violations within nine passes and stayed
-there through its 53rd pass (a few minutes each, up to 17 for the stubborn
-passes) when this round ended, so the repaired level is not yet judged.
+routing of R6 came down to 2 to 7 violations within nine passes and stayed
+there through its 54th pass (a few minutes each, up to 17 for the stubborn
+passes); R7, with the held wire ends copied exactly, went the same way, so
+the repaired level is not yet judged.
 
 The late change's round ran on F3's routed database (E5): 2,550 cells
 added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
@@ -141,12 +142,13 @@ Open:
   that slew, 339 ps at FF, and the record check). `make repair` on F5 has
   its edits (13 buffers, one Vt swap, setup +12.4 ps in its own timing) but
   no routed result yet: R6 (the other nets held, cell pins disconnected)
-  went from 430 violations after its first pass to 2 to 6 from the ninth
-  pass on, and was still in its 53rd pass (4 violations) when this round
-  ended, so the repaired level has no GDS and no sign-off run. Next: read the
-  stubborn violations' place (the held copies extend every segment end by at
-  least half the width, which may stand over real ends), then the recorded
-  sign-off run of the repaired level, flat-sta on it, and `make eco` on it.
+  went from 430 violations after its first pass to 2 to 7 from the ninth
+  pass on and was stopped in its 54th; R7 (held ends copied exactly) went
+  the same way. R2, with the held pins left on their special nets, routed the
+  same nets clean in seven passes and then crashed writing access points.
+  Next: read where the last violations stand, or avoid R2's crash; then the
+  recorded sign-off run of the repaired level, flat-sta on it, and `make
+  eco` on it.
 - `make signoff` as committed would judge F5 itself, but F5 was built by an
   earlier commit whose pending list still held two stale rows, so its own
   sign-off run was stopped and F5S run from a later checkout. F5 was also
