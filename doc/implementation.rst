@@ -220,9 +220,9 @@ round of 25 nets rerouted the whole level (run R1: 47 minutes a pass at
 42 GB, like a full route). While the router runs, each other routed signal
 net has its wire detached and kept, its guides cleared, its cell pins
 disconnected (ports stay), and its shapes copied into special wires, which
-the router treats as fixed metal; the copies are exact for vias and patches,
-and each segment end is extended by half the width or the point's own
-extension, whichever is larger. Do-not-touch marks are lifted meanwhile,
+the router treats as fixed metal; the copies are exact for vias, patches and
+segment ends (each with the point's own extension, which the router writes
+as 0 on some ends). Do-not-touch marks are lifted meanwhile,
 since a marked net's pins cannot be disconnected. After routing the special
 wires are removed, the pins connected and each kept wire attached to its net
 again, the marks set again, and the round stops if a held net did not get
@@ -231,7 +231,25 @@ point back for every pin of a signal net and crashed on those of special
 nets (run R2); with the access points taken from the database instead
 (``-no_pin_access``) it worked through the whole die again (run R3).
 ``VPC_ROUND_ROUTE=full`` opens every net to the router instead.
-``make round-test`` (in CI) checks the copy and the hold on a small wire.
+
+Held metal cannot make way, and where a touched net needs a held
+neighbour's room the router keeps a few violations for ever: run R6 came
+down to 2 to 7 (M2 shorts and end-of-line keep-outs) by its ninth pass and
+kept them to its 54th. So the routing goes in tries (``round_route_held``):
+up to ``VPC_ROUND_TRIES`` (3) tries of up to ``VPC_ROUND_PASSES`` (12)
+passes. After a try that leaves violations, the router's report is read
+(``round_read_drc``, which stops on a line it does not understand), and the
+held nets that a violation names, or that have metal on M1 to M4 within
+``VPC_ROUND_FIX_HALO_UM`` (1 um) of one, are opened: special wire and kept
+wire removed, pins connected, the guides saved at the hold given back. The
+next try routes them with the rest. Violations left after the last try stop
+the round. Opening beforehand every net with metal near any cell of a
+touched net (``VPC_ROUND_HALO_UM``, off by default) was tried in run R8 at
+0.5 um: 6,647 nets around the 160 cells of F5's round, and a first pass as
+slow as a full route's (24 minutes, 11,479 violations, 36 GB).
+``make round-test`` (in CI) checks the copy, the hold, the opening of a
+cell's neighbours, the reading of a routing report and the opening of the
+nets that it names or that lie near its violations, on small wires.
 
 ``make signoff`` runs the round only where the build needs it: when the
 sign-off run of the routed level has a setup, hold, slew or load item that

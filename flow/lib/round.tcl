@@ -182,6 +182,15 @@ proc round_edits {} {
 # to take the access points from the database instead (-no_pin_access), it
 # worked through the whole die again (run R3). Ports stay on their nets: the
 # router crashed on a port without a net (run R5, TopLayerBTermHandler).
+# Held that way, run R6 came down to 2 to 7 violations (M2 shorts and end-of-line
+# keep-outs) within nine passes and kept them to its 54th: where a touched net
+# needs the room of a held neighbour, held metal cannot make way. So the routing
+# goes in tries (round_route_held): after a try's passes, the held nets that the
+# remaining violations name, or that have metal near them, are opened with their
+# guides back and routed in the next try. Opening every net with metal on M1 to M4
+# within VPC_ROUND_HALO_UM of any cell on a touched net beforehand (run R8, 0.5 um:
+# 6,647 nets around the 160 cells of F5's round) made the first pass as slow as a
+# full route's (24 min, 11,479 violations, 36 GB), so that is off by default.
 # VPC_ROUND_ROUTE = full routes with every net open to the router instead.
 proc round_route {tag touched} {
   dict for {name net} $touched {
@@ -196,17 +205,15 @@ proc round_route {tag touched} {
     puts "$tag: FAIL, VPC_ROUND_ROUTE is $mode, not local or full"
     exit 1
   }
-  set held {}
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-  if {$mode eq "local"} {
-    set held [round_hold_nets $tag $touched]
-  }
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$route_args
-  if {$mode eq "local"} {
-    round_release_nets $tag $held
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {$mode eq "full"} {
+    set route_args [list -output_drc $report -verbose 1]
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$route_args
+  } else {
+    round_route_held $tag $touched $report
   }
   if {![design_is_routed]} {
     puts "$tag: FAIL, nets are left unrouted"
@@ -214,13 +221,127 @@ proc round_route {tag touched} {
   }
 }
 
+# Route with every other net held (see round_route), in up to VPC_ROUND_TRIES (3)
+# tries of up to VPC_ROUND_PASSES (12) passes each. Where violations are left after
+# a try, the held nets that they name, and those with metal within
+# VPC_ROUND_FIX_HALO_UM (1 um) of them, are opened with their guides back and
+# routed again in the next try. Violations left after the last try stop the round.
+proc round_route_held {tag touched report} {
+  set tries [expr {[info exists ::env(VPC_ROUND_TRIES)] ? $::env(VPC_ROUND_TRIES) : 3}]
+  set passes [expr {[info exists ::env(VPC_ROUND_PASSES)] ? $::env(VPC_ROUND_PASSES) : 12}]
+  set fix_halo [expr {[info exists ::env(VPC_ROUND_FIX_HALO_UM)] ? $::env(VPC_ROUND_FIX_HALO_UM) : 1.0}]
+  set held [round_hold_nets $tag $touched]
+  for {set try 1} {1} {incr try} {
+    file delete $report
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $passes
+    set violations [round_read_drc $report]
+    puts "$tag: routing try $try left [llength $violations] violations"
+    if {[llength $violations] == 0 || $try >= $tries} {
+      break
+    }
+    set held [round_open_held $tag $held $violations $fix_halo]
+  }
+  round_release_nets $tag $held
+  if {[llength $violations]} {
+    puts "$tag: FAIL, [llength $violations] routing violations left after $tries tries, in $report"
+    exit 1
+  }
+}
+
+# The violations of a detailed-routing report as a list of {type nets box layer},
+# the box {x1 y1 x2 y2} in database units. A file that is missing, or a line that
+# is not understood, stops the round.
+proc round_read_drc {file} {
+  if {![file readable $file]} {
+    puts "round: FAIL, no routing report $file"
+    exit 1
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set violations {}
+  set handle [open $file]
+  set type ""
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^srcs:(.*)$} $line -> srcs]} {
+      set nets {}
+      # split, not a list: names keep their escaped brackets (g_lane\[1\].u_lane/...)
+      foreach src [split [string trim $srcs] " "] {
+        if {[regexp {^net:(.*)$} $src -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      set box [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+      lappend violations [list $type $nets $box $layer]
+    } elseif {![regexp {^(congestion information|comment):} $line]} {
+      close $handle
+      puts "round: FAIL, line not understood in $file: $line"
+      exit 1
+    }
+  }
+  close $handle
+  return $violations
+}
+
+# Open the held nets that the violations name or that have metal near them: each
+# loses its special wire and its kept wire, gets its pins and guides back, and is
+# routed in the next try. Returns the nets still held.
+proc round_open_held {tag held violations halo_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::round_bucket [expr {10 * $dbu}]
+  set halo [expr {round($halo_um * $dbu)}]
+  set named [dict create]
+  set windows [dict create]
+  foreach violation $violations {
+    lassign $violation type nets box
+    foreach name $nets {
+      dict set named $name 1
+    }
+    lassign $box x1 y1 x2 y2
+    set window [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+    foreach bucket [round_buckets $window] {
+      dict lappend windows $bucket $window
+    }
+  }
+  set kept {}
+  set opened 0
+  foreach item $held {
+    lassign $item net wire swire iterms guides
+    if {![dict exists $named [$net getName]] && ![round_swire_near $swire $windows]} {
+      lappend kept $item
+      continue
+    }
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    # The kept wire goes: attached first, since a detached wire cannot be destroyed
+    $wire attach $net
+    odb::dbWire_destroy $wire
+    round_restore_guides $net $guides
+    incr opened
+  }
+  puts "$tag: opened $opened held nets at [llength $violations] violations; [llength $kept] still held"
+  return $kept
+}
+
 # Hold every routed signal net outside the touched ones (see round_route). Returns
-# a list of {net wire swire iterms}.
+# a list of {net wire swire iterms guides}.
 proc round_hold_nets {tag touched} {
   global round_dont_touch
   set decoder [odb::dbWireDecoder]
   set held {}
+  set opened 0
   set boxes 0
+  set windows [round_windows $touched]
   # Pins of do-not-touch nets and cells cannot be disconnected (ODB-0372): the
   # marks are lifted while the nets are held and set again on release
   set block [ord::get_db_block]
@@ -246,18 +367,138 @@ proc round_hold_nets {tag touched} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
-    incr boxes [round_wire_boxes $decoder $wire $swire]
+    set count [round_wire_boxes $decoder $wire $swire]
+    if {[round_swire_near $swire $windows]} {
+      # A neighbour of a touched cell: routed again with the touched nets
+      odb::dbSWire_destroy $swire
+      odb::dbWire_destroy $wire
+      incr opened
+      continue
+    }
+    incr boxes $count
     $wire detach
     set iterms [$net getITerms]
     foreach iterm $iterms {
       $iterm disconnect
     }
     $net setSpecial
+    set guides [round_save_guides $net]
     $net clearGuides
-    lappend held [list $net $wire $swire $iterms]
+    lappend held [list $net $wire $swire $iterms $guides]
   }
-  puts "$tag: held [llength $held] routed nets as fixed metal ($boxes shapes), routing [dict size $touched] nets"
+  puts "$tag: held [llength $held] routed nets as fixed metal ($boxes shapes), routing [dict size $touched] nets\
+    and $opened neighbours of their cells"
   return $held
+}
+
+# Windows around every cell on a touched net, VPC_ROUND_HALO_UM wide, as a dictionary
+# from a 10 um bucket {bx by} to the boxes {x1 y1 x2 y2} that reach into it; none
+# when VPC_ROUND_HALO_UM is unset or empty
+proc round_windows {touched} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::round_bucket [expr {10 * $dbu}]
+  set halo_um [expr {[info exists ::env(VPC_ROUND_HALO_UM)] ? $::env(VPC_ROUND_HALO_UM) : ""}]
+  if {$halo_um eq ""} {
+    return [dict create]
+  }
+  set halo [expr {round($halo_um * $dbu)}]
+  set windows [dict create]
+  set seen [dict create]
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set bbox [$inst getBBox]
+      set box [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+                 [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+      foreach bucket [round_buckets $box] {
+        dict lappend windows $bucket $box
+      }
+    }
+  }
+  return $windows
+}
+
+# The buckets {bx by} that a box {x1 y1 x2 y2} reaches into
+proc round_buckets {box} {
+  lassign $box x1 y1 x2 y2
+  set size $::round_bucket
+  set buckets {}
+  for {set bx [expr {$x1 / $size}]} {$bx <= $x2 / $size} {incr bx} {
+    for {set by [expr {$y1 / $size}]} {$by <= $y2 / $size} {incr by} {
+      lappend buckets [list $bx $by]
+    }
+  }
+  return $buckets
+}
+
+# Whether a special wire has a shape on M1 to M4, or a via up from M1 to M3, that
+# overlaps or touches one of the windows
+proc round_swire_near {swire windows} {
+  if {[dict size $windows] == 0} {
+    return 0
+  }
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia]} {
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      set level [[$via getBottomLayer] getRoutingLevel]
+      if {$level < 1 || $level > 3} {
+        continue
+      }
+    } else {
+      set level [[$sbox getTechLayer] getRoutingLevel]
+      if {$level < 1 || $level > 4} {
+        continue
+      }
+    }
+    set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    lassign $box x1 y1 x2 y2
+    foreach bucket [round_buckets $box] {
+      if {![dict exists $windows $bucket]} {
+        continue
+      }
+      foreach window [dict get $windows $bucket] {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$x1 <= $wx2 && $wx1 <= $x2 && $y1 <= $wy2 && $wy1 <= $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A net's global-routing guides as a list of
+# {layer via_layer x1 y1 x2 y2 congested connected_to_term jumper}
+proc round_save_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
+# Give a net the guides that round_save_guides took
+proc round_restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    # The router counts a pin as covered only by a guide marked as reaching it
+    # (run R10: DRT-0215 and DRT-0218 on every opened net without the marks)
+    $copy setIsConnectedToTerm $to_term
+    $copy setIsJumper $jumper
+  }
 }
 
 # Undo round_hold_nets, and check that every held net has its wire back
