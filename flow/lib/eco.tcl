@@ -1383,11 +1383,18 @@ round_legalize
 # Report the clock arrival at the registers of the routed level on each branch
 # that took new registers or leaf buffers, before the round and now
 set branch_sinks [dict create]
+set open_buffers [dict create]
 dict for {net flag} $changed_branches {
   set leaves [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [[[$iterm getInst] findITerm Y] getNet]
+      set out [[$iterm getInst] findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        # Named below: a buffer on a changed branch whose output drives nothing
+        dict set open_buffers [[$iterm getInst] getName] 1
+        continue
+      }
+      lappend leaves [$out getNet]
     }
   }
   foreach leaf $leaves {
@@ -1397,6 +1404,9 @@ dict for {net flag} $changed_branches {
       }
     }
   }
+}
+if {[dict size $open_buffers] > 0} {
+  puts "eco: [dict size $open_buffers] buffers on changed clock branches have no output net: [lrange [dict keys $open_buffers] 0 9]"
 }
 set worst_change 0.0
 set worst_sink ""
