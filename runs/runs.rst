@@ -370,3 +370,23 @@ were made between commits; their RTL is described in the record.
      - 2 to 7 from the ninth pass (R6, to its 54th); R7 the same through its eighth
      - n/a
      - r14_fifth_pass.rst
+   * - R8 to R11
+     - working tree on F5; R10 and R11 30a4217
+     - make repair with held nets opened: R8 by nearness before routing (6,647 nets), R10 in tries after 12 passes; R11 cut off with the machine
+     - as R1
+     - 0
+     - as R1
+     - n/a
+     - R8: 11,479 after the first pass; R10: 2 after the first try, second try stopped (DRT-0218)
+     - n/a
+     - r15_sixth_pass.rst
+   * - F7
+     - 30a4217
+     - clean make signoff to GDS (routing 58 min); sign-off F7S in the same target, F7R with --record
+     - +10.3 (F7S)
+     - 0
+     - +9.8 (FF +4.6)
+     - 0
+     - 0 (24,832 after the first pass)
+     - 14,467 cells
+     - r15_sixth_pass.rst

@@ -20,105 +20,82 @@ scripts/layout_image.py (`make image`).
 
 ## Status
 
-Neither level is signed off. The design has two levels: `vpc`, the frozen
-RTL (signoff/vpc.toml), and `vpc_eco`, the late change that moves the
-small-primitive test to four programmable sample positions, taken as an
-ECO on the frozen database (signoff/vpc_eco.toml). Each figure names its run
-in runs/runs.rst and the commit it was built from.
+`vpc`, the frozen RTL (signoff/vpc.toml), is signed off: run F7R gave
+SIGNOFF PASS on run F7, which `make signoff` built from a clean clone of
+commit 30a4217 with build/ empty (runs/r15_sixth_pass.rst). `vpc_eco`, the
+late change that moves the small-primitive test to four programmable sample
+positions, taken as an ECO on the frozen database (signoff/vpc_eco.toml), is
+not signed off: its round has no routed result yet. Each figure names its
+run in runs/runs.rst and the commit it was built from.
 
 **RTL freeze.** The outline is fixed: core 280.80 x 140.40 um, die
 289.44 x 144.72 um, die_area_um2 41,887.8, which the locked limits hold as a
-goal. After the freeze the RTL changed once (commit a5678e5), for the two
-reasons the last sign-off runs gave: the reciprocal held a constant in a
-register (the rtl check's two registers), and a core-register read took the
-whole register set, so `vtx_ready` fell for about 16 cycles on every status
-read. A read now fetches the core status alone; the bench run `status_poll`
-reads a core register every few cycles under the workload and sees no
-stalled cycle (495 with the old RTL).
+goal. After the freeze the RTL changed once (commit a5678e5): the reciprocal
+held a constant in a register, and a core-register read took the whole
+register set, so `vtx_ready` fell for about 16 cycles on every status read.
+A read now fetches the core status alone; the bench run `status_poll` sees
+no stalled cycle (495 with the old RTL).
 
-Run F3 builds that RTL from a clean checkout (commit 3c243a2, `make synth`
-then `make signoff`) with the fenced regions, the tree stage and single-cut
-rail stacks; runs/r12_third_pass.rst. It routed clean, and its sign-off run
-was cut off by the end of a round (F3S); its last seven groups ran alone in
-this round (F3R, runs/r13_fourth_pass.rst). Between them every group of the
-sign-off command passed on F3 except grid and ir, which fail on the 39 spare
-cells' open supply pins (fixed at placement since commit f2ee67e), and two
-stale pending rows, now removed. Setup and hold are met at every corner in
-both modes (SS setup +5.0 ps, hold +6.1 ps), drc, lvs, routing, gatesim,
-equivalence and rtl pass. No single run gave this, so F3 is not signed off.
-The own checks on F3's routed level pass: port registers within 28.1 ps of
-the clock mean (limit 30), scan shift through all eight chains, SLVT 11.44%;
-the bench latency check passes once it knows the `status_poll` run.
+**Run F7.** `make signoff NUM_CORES=8 FULL_JOBS=8` from a clean clone took
+2 h 22 min to the end of the frozen level, its views and the start of the
+late change; detailed routing took 58 min (seven passes, 24,832 violations
+after the first, clean after the seventh, 41.0 GB peak). Its sign-off run in
+the same target (F7S) passed every group but record, which compared it with
+the figures of the older layout F5 in runs/signoff.csv. No repair round was
+needed, and every own check passed and failed on its bad input. F7R is the
+same sign-off command on F7 with `--record`: SIGNOFF PASS, 28 groups passed,
+and runs/signoff.csv now holds F7's figures, so a clean `make signoff` of
+this commit at eight threads is expected to reproduce them (not run again).
 
-Run F5 is `make signoff` from a clean clone of commit f049b4f, the current
-frozen flow. It routed clean in 3 h 09 min (F3: 3 h 47 min), and its sign-off
-run (F5S, from a checkout whose only difference is the empty pending list)
-gave SIGNOFF FAIL with 26 groups passed, grid, ir, rtl, drc and lvs among
-them, and two failed: setup at SS misses by 14.5 ps on 6 of 25,649
-endpoints, and one output-packing net with 129 loads has a routed slew of
-324 ps at SS and 342 ps at FF against 320. A Vt round on the routed level
-(F5V, no cell moved, no wire changed) closes the setup miss at sign-off (SS
-+8.2 ps, slack 36 of 36) and the slew at SS and TT, but not at FF (339 ps on
-the same net), which needs `make repair` and a reroute. Every own check passes on F5.
-
-`make repair` on F5 (runs R1 to R7, runs/r14_fifth_pass.rst) puts 13
-buffers on 10 nets and swaps one cell to SLVT, for SS setup +12.4 ps in the
-round's own timing (placement estimates on the 25 changed nets). With every
-net open, the router rerouted the whole level for those 25 nets (47 minutes
-a pass at 42 GB) and stopped on a pin that the round had not touched (R1,
-DRT-1231). The rounds now hold every other net as fixed metal while they
-route (commit 6aacfdb): the same 25 nets routed in 19 minutes at 18 GB (R2).
-With the pins of the held nets disconnected, as the router needs, the
-routing of R6 came down to 2 to 7 violations within nine passes and stayed
-there through its 54th pass (a few minutes each, up to 17 for the stubborn
-passes); R7, with the held wire ends copied exactly, went the same way, so
-the repaired level is not yet judged.
-
-The late change's round ran on F3's routed database (E5): 2,550 cells
-added, 1,308 removed, 4 resized and 3,916 nets to route, within the level's
-goals, and setup and hold repaired back to the frozen figures. Its detailed
-routing was stopped to keep a full route beside it alive, so `vpc_eco` has
-no layout yet; with the other nets held, its routing no longer needs a full
-route's time and memory, but it has not run on a signed-off level.
+**Late change.** The round on F7's routed database (E6, commit 0be6e76)
+added 2,540 cells, removed 1,312, resized 3 and rerouted 3,900 nets, within
+the level's goals, with setup and hold repaired back to the frozen figures
+(SS setup +10.3 ps, FF hold +4.6 ps, placement estimates on the changed
+nets). With every other net held, its first routing try left 144
+violations; the second try stopped with DRT-0218 on 197 nets, because the
+first try had rewritten the guides of the nets it routed. The rounds now put
+those guides back before each later try; run E7 with that change stopped the
+same way (the guides of the 3,900 routed nets were unchanged by the first
+try, so that was not the cause), and the DRT-0218 stop is open.
 
 ### vpc (frozen RTL)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F5V (F5 after the Vt round): SIGNOFF FAIL, 27 groups passed, slack met everywhere, failed electrical (slew at FF on one net, 339 ps against 320) and record (setup slack differs from F5S's recorded figure). F5S: 26 passed, failed slack (SS -14.5 ps) and electrical | F5V, F5S, f049b4f (run from 834673b and 0459101) |
-| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F5V: +8.2 ps (41 cells swapped to SLVT). F5S: -14.5 ps, TNS -48.6 ps on 6 endpoints. F3S: +5.0 ps. F5, flow: +7.3 ps after the tree, +14.2 ps after global route, -12.5 ps routed | F5V, F5S, f049b4f; F3S, 3c243a2 |
-| Hold, SS and FF, both modes | >= 0 | F5S: +9.4 ps worst. F3S: SS +6.1 ps, TT +10.9 ps, FF +9.6 ps in both modes | F5S, f049b4f; F3S, 3c243a2 |
-| Hold buffers | as few as the tree allows | F5: 6,961 (6,572 after the tree, 389 at global route); F3: 6,513; F6c: 7,125; F2: 11,707 | F5, f049b4f; F3, 3c243a2; F6c, bd273c2; F2, 980ea9b |
-| Slew and capacitance | Liberty and SDC limits | F5V: met at SS and TT; 26 pins over at FF, worst 339.0 ps, all loads of `u_out_pack/net21617` (129 loads on one buffer), open for `make repair`. F5S: 13 pins over at SS (324.2 ps), 35 at FF (341.9 ps). F3S: met | F5V, F5S, f049b4f; F3S, 3c243a2 |
-| Clock-pin slew | <= 60 ps at TT | F3S: met (the clocks group found nothing under the slew pending row). F2P: 72.5 ps on 18 of 12,207 pins. F3 tree stage: 49.3 ps worst at SS after 28 leaf splits (placement parasitics, an estimate) | F2P, 980ea9b; F3, 3c243a2 |
-| Port registers against the clock mean | within 30 ps at SS and FF | F5 (`make clock-report`, extracted): `clk` +18.7 ps at SS, +21.3 ps at FF; `cfg_clk` -10.6 and -8.4 ps; fault caught at +70.4 ps. F3O: `clk` -28.1 / +14.4 ps. F2: -43.7 ps, over | F5, f049b4f; F3O, 3c243a2 |
-| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F5: 28,732 in the first pass, 4,180 after the second, clean after eight; routing stage 3 h 09 min, 41.0 GB peak. F3 (single-cut stacks): 28,701, 3 h 47 min, 39.8 GB. F6c (placed and globally routed only): densest 5 um bin 0.929 to 0.611, no bin over 0.8, for 8% more global-route wire and M2 use 45.4% against 38.6% | F5, f049b4f; F3, 3c243a2; F6c, bd273c2 |
-| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F5S, sign-off with bump sources: VDD 1.48%, VSS 2.21%. F1R: 1.48%, 2.22%. F3, placed, `make ir` at SS: 3.78%, 3.59% (the placed estimate reads high) | F5S, f049b4f; F1R, e511569 |
-| DRC, LVS, routing, gate-level simulation | pass | F5S: drc 3 of 3, lvs 7 of 7, routing 6 of 6, gatesim 22 of 22. F3R, F3S: the same | F5S, f049b4f; F3R, F3S, 3c243a2 |
-| Power on the workload | reported | F5S: 203.4 mW (sign-off power group, TT); F3R: 203.3 mW | F5S, f049b4f; F3R, 3c243a2 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F7R: SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults not applicable; record written). F7S, inside `make signoff`: 28 passed, failed record only (compared with F5's figures). F5S: failed slack and electrical | F7R, F7S, 30a4217 |
+| Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F7R: +10.3 ps at SS, +205.7 ps at TT, +273.2 ps at FF; shift +619.7 ps at SS. F5S: -14.5 ps | F7R, 30a4217; F5S, f049b4f |
+| Hold, SS and FF, both modes | >= 0 | F7R: SS +9.8 ps, TT +7.9 ps, FF +4.6 ps (func and shift) | F7R, 30a4217 |
+| Hold buffers | as few as the tree allows | F7: 7,125 (6,809 after the tree, 316 at global route); F5: 6,961; F2: 11,707 | F7, 30a4217; F5, f049b4f; F2, 980ea9b |
+| Slew and capacitance | Liberty and SDC limits | F7R: met at SS, TT and FF; worst slew 314.8 ps at FF against 320, worst load 14.8 fF against 23.04. F5S: 35 pins over at FF (341.9 ps) | F7R, 30a4217; F5S, f049b4f |
+| Clock-pin slew | <= 60 ps at TT | F7R: 46.1 ps worst of 12,217 pins. F2P: 72.5 ps on 18 pins | F7R, 30a4217; F2P, 980ea9b |
+| Port registers against the clock mean | within 30 ps at SS and FF | F7 (`make clock-report`, extracted): `clk` +24.2 ps at SS, +19.1 ps at FF; `cfg_clk` -18.2 and -13.8 ps; the delayed copy caught. F7R clocks group: 32.8 ps at SS against its own 44.4 ps. F2: -43.7 ps | F7, F7R, 30a4217; F2, 980ea9b |
+| First routing pass, routing time | a rebuild of both levels with sign-off in about six hours | F7: 24,832 after the first pass, clean after the seventh; detailed route 58 min, 41.0 GB peak; frozen level to GDS, sign-off and own checks inside 2 h 22 min on 8 threads (replaced machine). F5: 28,732, 3 h 09 min. F2: 27,569, 3 h 14 min | F7, 30a4217; F5, f049b4f; F2, 980ea9b |
+| Static IR, each rail (estimate: register files at 4 mW on a typical-only model) | <= 3% | F7R, sign-off with bump sources: VDD 1.48%, VSS 2.22% | F7R, 30a4217 |
+| DRC, LVS, routing, gate-level simulation | pass | F7R: drc 3 of 3, lvs 7 of 7, routing 6 of 6, gatesim 22 of 22 | F7R, 30a4217 |
+| Power on the workload | reported | F7R: 203.8 mW (sign-off power group, TT; SRAM power an estimate) | F7R, 30a4217 |
 | Small-primitive regions | every unit cell inside, no other cell, padding free, spares placed | F4: floorplan check 27 of 27 (2,604 unit cells inside, no other cell, padding free), 34 of 34 bad copies caught. F3: 2 buffers outside and 91 cells in the edge rows (fixed in 062853f) | F4, 062853f; F3, 3c243a2 |
-| rtl and equivalence | pass | F5S: rtl 7 of 7, equiv 6 of 6. F3R: rtl passed but for the stale pending row | F5S, f049b4f; F3R, 3c243a2 |
+| rtl and equivalence | pass | F7R: rtl 7 of 7, equiv 6 of 6 | F7R, 30a4217 |
 | Hand-off views | every view of the routed level builds and passes its check | V3, on F3's routed level: GDS, abstract LEF (1,047 ports on their pin layers), netlist, Liberty at SS, TT and FF each written with its own corner (`clip_valid` 442, 330 and 265 ps after the clock), SPEF, stand-alone SDC for `func` and `shift`; check 7 of 7, the two-corner model refused. The SPEF was the flow's extraction (fixed in bd273c2) | V3, e2c7f42 on F3 |
 | Throughput, regular mesh | 2.0 primitives a cycle | 2.000 | bench, a5678e5 |
 | Latency, last vertex in to out | <= 28 cycles | 24 | bench, a5678e5 |
 | Core-register read in traffic | `vtx_ready` stays high | 0 stalled cycles in `status_poll` (495 before the change) | bench, a5678e5 |
 | Cells | about 53,000 (estimate), ceiling 106,000 (synthesis) | F3: 100,960 after synthesis | F3, 3c243a2 |
-| SLVT share of cells | <= 25% | F5: 11.44% of 108,304 logic cells routed (`make check-vt`); the fault run caught 26.00%. F3O: 11.44% | F5, f049b4f; F3O, 3c243a2 |
+| SLVT share of cells | <= 25% | F7: 11.36% of 108,718 logic cells routed (`make check-vt`); the fault run caught 26.00% | F7, 30a4217 |
 | Outline | 2:1, 46% starting utilization | core 280.80 x 140.40 um, die 289.44 x 144.72 um; F4: 45.68% at floorplan | F4, 062853f |
-| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F5: shift simulation of the routed netlist passes (8 chains, 12,217 flops), both bad copies fail; floorplan check 28 of 28 with the chain checks, 35 of 35 bad copies caught | F5, f049b4f; F3O, 3c243a2 |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | F7: shift simulation of the routed netlist passes (8 chains, 12,217 flops, 0 of 3,263 bits wrong), cut and swap copies fail; floorplan check with the chain checks passes, every bad copy caught | F7, 30a4217 |
 | Four-state reset | no control output unknown after reset | 6 control outputs known for 100 cycles | `make check-reset`, e667dd7 |
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
-| CI time | about 20 minutes | CI5: 11 passed, 0 failed, 43 min 22 s on a clean clone of 6aacfdb with 4 flow threads and 2 sign-off jobs beside run R6's router (8 threads): flow 39 min, verification steps 15 min in parallel, checks 3 min. CI4: 40 min 45 s | CI5, 6aacfdb; CI4, 0aba251 |
+| CI time | about 20 minutes | CI7: 11 passed, 0 failed, 21 min 55 s on a clean clone of 30a4217 with an empty HOME, 4 flow threads and 2 sign-off jobs, beside F7's sign-off run: flow to global placement with its checks 20 min, verification steps 6 min in parallel. CI5: 43 min 22 s on the earlier machine | CI7, 30a4217; CI5, 6aacfdb |
 
 ### vpc_eco (late change, round run up to routing)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: E5 was stopped in detailed routing | E5, 6290fed |
+| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: E6 and E7 (on F7) stopped in their second routing try with DRT-0218 on about 197 nets; E5 (on F3) was stopped in detailed routing | E6 0be6e76, E7 working tree on F7 |
 | Die, pins, pin order, SRAM placement | equal to the frozen design | not measured (no routed database); `make eco-macros` compares the sixteen SRAMs, and a copy with one mirrored fails | e3dd5ba |
-| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | E5, on F3's routed database: 2,550 added, 1,308 removed, 4 resized, 3,916 nets, no kept cell moved; setup +5.0 ps and hold +5.8 ps (FF) after the round's repair, placement parasitics on the changed nets | E5, e3dd5ba on F3 |
+| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | E6, on F7's routed database: 2,540 added, 1,312 removed, 3 resized, 3,900 nets, no kept cell moved; setup +10.3 ps, hold +4.6 ps (FF) after the round's repair. E5, on F3's routed database: 2,550 added, 1,308 removed, 4 resized, 3,916 nets, no kept cell moved; setup +5.0 ps and hold +5.8 ps (FF) after the round's repair, placement parasitics on the changed nets | E5, e3dd5ba on F3 |
 | Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de |
 | Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
 | Coverage on the patched design | 90% of lines and branches | not run this round | |
@@ -136,6 +113,9 @@ Closed in this round:
   stopping, and sign-off targets take `SIGNOFF_FLAGS=--record`.
 
 Open:
+
+- `vpc_eco` has no routed database: the held-net routing's second try
+  stops with DRT-0218 (E6, E7); the cause is not found.
 
 - Neither level is signed off. The last sign-off runs are F5S (setup -14.5
   ps at SS, one net's slew 342 ps at FF) and F5V (after the Vt round: only
