@@ -19,7 +19,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place sizing ci-flow timing ir image clean-flow early ci round-test
+.PHONY: synth floorplan place sizing ci-flow timing ir image clean-flow early ci
 
 include verify.mk
 include checks.mk
@@ -74,10 +74,6 @@ clean-flow:
 # Constraints and taps of the placed design, judged by the sign-off command
 early: place
 	signoff run signoff/vpc.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
-
-# Unit test of the rounds' held-net routing (flow/lib/round.tcl)
-round-test:
-	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit tests/flow/round_hold.tcl
 
 # Everything that CI runs, in two parallel groups
 ci:

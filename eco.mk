@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 6
 ECO_SRC = build/eco/src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/doc.patch eco/tb_base.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco-sources eco-bench
+.PHONY: eco-sources eco-bench eco-coverage
 
 # Copy the frozen sources afresh, patch them and regenerate the cases from the patched model
 # Each hunk must match exactly (no fuzz), so a patch that has drifted from the frozen
@@ -25,6 +25,10 @@ eco-sources:
 # Run the frozen bench's checks on the patched sources
 eco-bench: eco-sources
 	signoff run signoff/vpc_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
+
+# Coverage of the patched sources by the bench, against the same bars as the frozen design's
+eco-coverage: eco-sources
+	signoff run signoff/vpc_eco.toml -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/eco-coverage
 
 # ECO round on the frozen routed database, into a variant of its own
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -56,19 +60,11 @@ ECO_START_SPEF ?= $(FROZEN_RESULTS)/6_final.spef
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 
-# Free memory in GB that the round's detailed routing needs. With the other nets
-# held (round_route, the default) the router peaked at 18.2 GB for run R2's 25
-# nets; with every net open (VPC_ROUND_ROUTE=full) it works through the whole die
-# and held 43 GB in run R1, as much as a full route.
-ECO_MIN_FREE_GB ?= $(if $(filter full,$(VPC_ROUND_ROUTE)),45,24)
-# Minutes that the round waits for that memory before it stops (a sign-off run
-# beside it ends within about half an hour)
-ECO_WAIT_MIN ?= 45
 ECO_DRY ?= 0
 ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF=$(ECO_START_SPEF) \
   VPC_ECO_OLD_UNITS=$(ECO_OLD_UNITS) VPC_ECO_NEW_UNITS=$(ECO_NEW_UNITS) \
   VPC_ECO_UNITS="$(ECO_UNITS)" VPC_ECO_CONES=$(ECO_CONES) VPC_ECO_DRY=$(ECO_DRY) \
-  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VPC_ECO_MIN_FREE_GB=$(ECO_MIN_FREE_GB) VPC_ECO_WAIT_MIN=$(ECO_WAIT_MIN)
+  VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_SIGNOFF_JOBS ?= 8
 
 .PHONY: eco-synth eco-round eco eco-layout eco-dry eco-signoff eco-macros eco-macros-bad
@@ -91,15 +87,22 @@ eco-round:
 	yosys -q -l $(ECO_CONES)/prove.log -s $(ECO_CONES)/prove.ys
 	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=$(if $(filter 1,$(ECO_DRY)),eco_dry,eco)
 
-# The late change to GDS: the round, then the flow's own fill, final netlist, SPEF and
-# GDS. The do- targets start from the round's database; the plain ones would rebuild
-# the earlier stages of the variant from the patched netlist.
+# The late change to GDS: the round, then the flow's own global route, detailed
+# route, fill, final netlist, SPEF and GDS from the round's database, with every
+# signal net routed again (see round_write_unrouted in flow/lib/round.tcl). The do-
+# targets start from the round's database; the plain ones would rebuild the earlier
+# stages of the variant from the patched netlist. The global route stage's repair is
+# left out (SKIP_INCREMENTAL_REPAIR): the round's own repair closes timing, and that
+# repair would resize and move start cells that [frozen] keeps. The platform's
+# layers carry no antenna rules, so the route stages' antenna repair adds nothing.
+ECO_ROUTE_ORFS = $(ECO_ORFS) SKIP_INCREMENTAL_REPAIR=1
 eco: eco-synth
 	$(MAKE) --no-print-directory eco-layout
 
 # From the patched synthesis on, for a restart after eco-synth
 eco-layout:
 	$(MAKE) --no-print-directory eco-round ECO_DRY=0
+	$(ECO_ROUTE_ORFS) do-route
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt

@@ -173,6 +173,7 @@ REPAIR_ENV = VPC_REPAIR_ODB=$(RESULTS)/5_route.odb VPC_REPAIR_SPEF_DIR=$(abspath
 repair:
 	rm -rf $(REPAIR_RESULTS) && mkdir -p $(REPAIR_RESULTS)
 	$(REPAIR_ENV) $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=repair
+	$(REPAIR_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-route
 	$(REPAIR_ORFS) do-finish
 	$(REPAIR_ORFS) do-gds
 

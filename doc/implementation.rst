@@ -203,53 +203,41 @@ Repair round
 ``make repair`` is the scripted repair round on the routed database
 (flow/lib/repair.tcl). It reads the database before metal fill with the SPEF
 of the last sign-off run, repairs slew and load, then setup (10 ps of margin)
-and hold (5 ps), legalizes only the new and resized cells while every other
-cell is LOCKED, reroutes the nets whose pins changed or moved through the
-incremental global router and the detailed router, and places the fillers
-again. The flow's own fill, final netlist, SPEF and GDS follow in the
-variant ``lanes2_repair``, which ``make repair-signoff`` judges
+and hold (5 ps), and legalizes only the new and resized cells while every
+other cell is LOCKED. It then clears the wire and the guides of every signal
+net (``round_write_unrouted`` in flow/lib/round.tcl; the grid and the other
+special nets keep theirs) and writes the level as the clock tree stage would
+(4_cts.odb). The flow's own global route, detailed route, fill, final
+netlist, SPEF and GDS follow in the variant ``lanes2_repair``, with the
+global route stage's repair left out (``SKIP_INCREMENTAL_REPAIR=1``), since
+the round has just repaired; ``make repair-signoff`` judges the result
 (``signoff run -D variant=lanes2_repair``). ``make repair-dry`` stops before
-routing and prints what the round would change. The clock tree is not
-edited by the round.
+writing and prints what the round would change. The clock tree is not edited
+by the round.
 
-Both rounds on the routed level (repair and late change) route their nets
-with every other net held (flow/lib/round.tcl, ``round_route``). The
-detailed router takes every net that has a global-route guide, and the
-incremental global route leaves one on every net, so without the hold a
-round of 25 nets rerouted the whole level (run R1: 47 minutes a pass at
-42 GB, like a full route). While the router runs, each other routed signal
-net has its wire detached and kept, its guides cleared, its cell pins
-disconnected (ports stay), and its shapes copied into special wires, which
-the router treats as fixed metal; the copies are exact for vias, patches and
-segment ends (each with the point's own extension, which the router writes
-as 0 on some ends). Do-not-touch marks are lifted meanwhile,
-since a marked net's pins cannot be disconnected. After routing the special
-wires are removed, the pins connected and each kept wire attached to its net
-again, the marks set again, and the round stops if a held net did not get
-its own wire and pins back. The pins go because the router writes an access
-point back for every pin of a signal net and crashed on those of special
-nets (run R2); with the access points taken from the database instead
-(``-no_pin_access``) it worked through the whole die again (run R3).
-``VPC_ROUND_ROUTE=full`` opens every net to the router instead.
+Both rounds on the routed level (repair and late change) route every signal
+net of the level again, as the flow does. That costs a full route (run F7:
+7 minutes of global route and 58 minutes of detailed route at 41 GB on eight
+threads) however small the change. Routing only the changed nets over the
+routed level was tried three ways and did not close:
 
-Held metal cannot make way, and where a touched net needs a held
-neighbour's room the router keeps a few violations for ever: run R6 came
-down to 2 to 7 (M2 shorts and end-of-line keep-outs) by its ninth pass and
-kept them to its 54th. So the routing goes in tries (``round_route_held``):
-up to ``VPC_ROUND_TRIES`` (3) tries of up to ``VPC_ROUND_PASSES`` (12)
-passes. After a try that leaves violations, the router's report is read
-(``round_read_drc``, which stops on a line it does not understand), and the
-held nets that a violation names, or that have metal on M1 to M4 within
-``VPC_ROUND_FIX_HALO_UM`` (1 um) of one, are opened: special wire and kept
-wire removed, pins connected, the guides saved at the hold given back. The
-next try routes them with the rest. Violations left after the last try stop
-the round. Opening beforehand every net with metal near any cell of a
-touched net (``VPC_ROUND_HALO_UM``, off by default) was tried in run R8 at
-0.5 um: 6,647 nets around the 160 cells of F5's round, and a first pass as
-slow as a full route's (24 minutes, 11,479 violations, 36 GB).
-``make round-test`` (in CI) checks the copy, the hold, the opening of a
-cell's neighbours, the reading of a routing report and the opening of the
-nets that it names or that lie near its violations, on small wires.
+- with every other net open, the detailed router took every net that had a
+  guide, worked through the whole die (run R1: 47 minutes a pass at 42 GB)
+  and stopped on an untouched pin with DRT-1231;
+- with every other net held as fixed metal (its wire kept apart, its shapes
+  copied into special wires, its cell pins disconnected), the router came
+  down to 2 to 7 violations (M2 shorts and end-of-line keep-outs) by its
+  ninth pass and kept them to its 54th (runs R6, R7), since held metal cannot
+  make way where a changed net needs a neighbour's room;
+- opening, in a second try, the held nets that the remaining violations named
+  or that had metal within 1 um of them stopped the router with DRT-0218 and
+  DRT-0215 (pins not covered by a guide) on about 197 nets (runs R10, E6,
+  E7); putting the saved guides back (E7) did not change that, and the cause
+  was not found.
+
+A route of only the changed nets stays open, with R6's 2 violations as its
+best figure. The held-net routing and its unit test left the flow with this
+change; runs/ keeps their records.
 
 ``make signoff`` runs the round only where the build needs it: when the
 sign-off run of the routed level has a setup, hold, slew or load item that
@@ -285,15 +273,24 @@ creates the new ones (flops as scan flops), places them in each lane's
 region or within 20 um of ``u_regs`` and ``u_cfg_cdc`` with every other cell
 LOCKED, hangs each new flop on the clock leaf within reach that has the
 fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells left without loads,
-repairs the changed nets, and routes them incrementally. The flow's fill,
-final netlist, SPEF and GDS follow (``do-finish``, ``do-gds``), and
+repairs the changed nets with every cell and net that it has not changed held,
+legalizes, and writes the level without signal wiring (``round_write_unrouted``,
+above). The flow's own global route, detailed route, fill, final netlist, SPEF
+and GDS follow in ``lanes2_eco`` (``do-route``, ``do-finish``, ``do-gds``),
+so every signal net of the level is routed again. The global route stage's
+repair is left out for this variant (``SKIP_INCREMENTAL_REPAIR=1``): the
+round's own repair closes timing on the same placement, and the stage's
+repair would resize start cells and move them in its legalization, which
+``[frozen]`` forbids. The antenna repair of the route stages stays in; the
+platform's layers carry no antenna rules, so it adds no diode.
 reports/asap7/vpc/lanes2_eco/eco_counts.txt gives the edit counts under the
-names of the level's goals. ``make eco-dry`` stops before routing, and
-``make eco-layout`` starts again after the patched synthesis. Before
-detailed routing the round waits up to 45 minutes (``ECO_WAIT_MIN``) for
-24 GB of free memory with the other nets held, or 45 GB with
-``VPC_ROUND_ROUTE=full``, where the router works through the whole die, and
-stops if the memory does not come.
+names of the level's goals, with ``nets_changed`` for the nets on an added,
+resized or moved cell and those whose pins changed, and eco_frozen_cells.txt
+gives, for each of the four changed units that ``[frozen]`` excepts whole
+and for all other cells together, how many start cells the round removed,
+replaced by another master, moved, or kept in place. ``make eco-dry`` stops
+before writing the level, and ``make eco-layout`` starts again after the
+patched synthesis.
 
 The sign-off command's ``[frozen]`` table keeps the outline, the pins, their
 order and the placement of every cell outside the four changed units.

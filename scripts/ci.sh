@@ -26,11 +26,11 @@ step() {
 verification() {
   step model make --no-print-directory model-test
   step lock signoff lock
-  step round make --no-print-directory round-test
   step bench make --no-print-directory bench
   step mutants make --no-print-directory mutants
   step coverage make --no-print-directory coverage
   step eco-bench make --no-print-directory eco-bench
+  step eco-coverage make --no-print-directory eco-coverage
 }
 
 # Take the design through global placement and hold it to its floorplan and constraints
@@ -59,7 +59,7 @@ wait $verification_pid
 wait $layout_pid
 
 # Show the figures that the steps measured
-grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log "$LOGS"/coverage.log "$LOGS"/eco-bench.log 2>/dev/null | sed 's/^/ci: /'
+grep -h "^figures:\|fail \|survivor" "$LOGS"/bench.log "$LOGS"/mutants.log "$LOGS"/coverage.log "$LOGS"/eco-bench.log "$LOGS"/eco-coverage.log 2>/dev/null | sed 's/^/ci: /'
 grep -h "^PASS\|^FAIL\|^N/A" "$LOGS"/floorplan.log 2>/dev/null | sed 's/^/ci: floorplan /'
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)

@@ -139,8 +139,13 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port addresses 32-bit words, and reg_addr[1:0] select a byte within one"
 
-# Size of the change: the plan's estimate of about 2,100 cells added, 880 removed,
-# 70 resized and 3,500 nets rerouted, with about 50% headroom
+# Size of the change: the plan's estimate of about 2,100 cells added, 880 removed
+# and 70 resized, with about 50% headroom. The plan also put the nets rerouted at
+# about 3,500, with a goal of 5,250; that goal was for a route of only the changed
+# nets. The late change now routes every signal net of the level again (see the
+# integration notes), so a bound on the nets rerouted would bound nothing and is
+# left out. The round still counts the nets that it changed (nets_changed in its
+# eco_counts.txt report).
 [[goal]]
 figure = "cells_added"
 max = 3150
@@ -152,7 +157,3 @@ max = 1320
 [[goal]]
 figure = "cells_resized"
 max = 105
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5250

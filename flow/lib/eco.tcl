@@ -6,7 +6,7 @@ source $::env(VPC_LIB_DIR)/round.tcl
 source $::env(VPC_LIB_DIR)/dont_touch.tcl
 
 round_require_env eco {VPC_ECO_ODB VPC_ECO_SDC VPC_ECO_OLD_UNITS VPC_ECO_NEW_UNITS VPC_ECO_UNITS
-  VPC_ECO_CONES VPC_ECO_SETUP_MARGIN VPC_ECO_HOLD_MARGIN VPC_ECO_MIN_FREE_GB SLEW_MARGIN CAP_MARGIN}
+  VPC_ECO_CONES VPC_ECO_SETUP_MARGIN VPC_ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN}
 set spef [expr {[info exists ::env(VPC_ECO_SPEF)] ? $::env(VPC_ECO_SPEF) : ""}]
 round_require_files eco [concat $::env(VPC_ECO_ODB) $::env(VPC_ECO_SDC) $::env(VPC_ECO_OLD_UNITS) \
   $::env(VPC_ECO_NEW_UNITS) $::env(VPC_ECO_CONES)/ports.txt $::env(VPC_ECO_CONES)/status.txt $spef]
@@ -105,8 +105,12 @@ foreach inst [$block getInsts] {
 round_record
 set start_dont_touch [vpc_lift_dont_touch]
 set start_names [dict create]
+set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
+  if {![[$inst getMaster] isFiller]} {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 set start_members [dict create]
 foreach group [$block getGroups] {
@@ -179,11 +183,8 @@ foreach inst [$block getInsts] {
   dict lappend leaves_of [$root getName] $leaf
 }
 
-# The incremental global router follows every change from here on
+# The flow's fill stage places the fillers again after routing
 remove_fillers
-if {!$dry} {
-  global_route -start_incremental
-}
 
 # Read both unit netlists
 lassign [round_read_units $::env(VPC_ECO_OLD_UNITS)] old_cells old_nets
@@ -1445,11 +1446,13 @@ foreach order [eco_trace_chains] {
 }
 close $report
 
-# Report the counts under the names of the sign-off goals
+# Report the counts under the names of the sign-off goals. nets_changed counts the
+# nets on an added, resized or moved cell and those whose pins changed; the flow's
+# route that follows routes every signal net again (round_write_unrouted).
 set edits [round_edits]
 set touched [dict get $edits touched]
 set counts [list cells_added [dict get $edits added] cells_removed [dict get $edits removed] \
-  cells_resized [dict get $edits resized] cells_moved [dict get $edits moved] nets_rerouted [dict size $touched] \
+  cells_resized [dict get $edits resized] cells_moved [dict get $edits moved] nets_changed [dict size $touched] \
   cells_kept [dict size $matched] flops_added [dict size $new_flops] chain_links $links \
   clock_leaves_added $leaves_added cells_swept $swept]
 set report [open $::env(REPORTS_DIR)/eco_counts.txt w]
@@ -1459,45 +1462,57 @@ foreach {figure value} $counts {
 }
 close $report
 
+# The start cells of each changed unit, which the sign-off's [frozen] exceptions
+# name whole, by what the round did to them: removed, replaced by another master,
+# moved, or kept in place. Start cells outside the units are counted the same way
+# under "other"; the sign-off's [frozen] check judges them.
+set fates [dict create]
+foreach unit [concat $unit_paths other] {
+  dict set fates $unit [dict create removed 0 replaced 0 moved 0 kept 0]
+}
+dict for {name start} $start_cells {
+  set unit [round_unit_of $unit_paths $name]
+  if {$unit eq ""} {
+    set unit other
+  }
+  lassign $start master location
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set fate removed
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    set fate replaced
+  } elseif {[$inst getLocation] ne $location} {
+    set fate moved
+  } else {
+    set fate kept
+  }
+  set tally [dict get $fates $unit]
+  dict incr tally $fate
+  dict set fates $unit $tally
+}
+set report [open $::env(REPORTS_DIR)/eco_frozen_cells.txt w]
+puts $report "# Start cells by instance: removed, replaced, moved, kept in place (flow/lib/eco.tcl)"
+dict for {unit fate} $fates {
+  set line [format "%-36s removed %5d replaced %4d moved %4d kept %6d" [string map {\\ ""} $unit] \
+    [dict get $fate removed] [dict get $fate replaced] [dict get $fate moved] [dict get $fate kept]]
+  puts $report $line
+  puts "eco: start cells $line"
+}
+close $report
+
 # Set do-not-touch again where the routed level had it
 vpc_restore_dont_touch $start_dont_touch
 
-# A dry run stops here, before any routing. Its database goes to the objects
-# folder for inspection, never to the results.
+# A dry run stops here. Its database goes to the objects folder for inspection,
+# never to the results.
 if {$dry} {
   write_db $::env(OBJECTS_DIR)/eco_dry.odb
-  eco_step "dry run, stopped before routing, database in $::env(OBJECTS_DIR)/eco_dry.odb"
+  eco_step "dry run, stopped before writing the level, database in $::env(OBJECTS_DIR)/eco_dry.odb"
   exit 0
 }
 
-# Detailed routing reads the whole level: with the other nets held it peaked at
-# 18.2 GB for run R2's 25 nets, and with every net open its first pass works
-# through the whole die (run R1: 43 GB on eight threads). Wait up to
-# VPC_ECO_WAIT_MIN minutes for the memory, polling every 30 s, then stop rather
-# than push other jobs into swap.
-proc eco_available_gb {} {
-  set handle [open /proc/meminfo]
-  set found [regexp {MemAvailable:\s+([0-9]+)} [read $handle] -> available]
-  close $handle
-  if {!$found} {
-    puts "eco: FAIL, no MemAvailable line in /proc/meminfo"
-    exit 1
-  }
-  return [expr {$available / 1048576.0}]
-}
-set wait_min [expr {[info exists ::env(VPC_ECO_WAIT_MIN)] ? $::env(VPC_ECO_WAIT_MIN) : 0}]
-set wait_end [expr {[clock seconds] + 60 * $wait_min}]
-while {[set available_gb [eco_available_gb]] < $::env(VPC_ECO_MIN_FREE_GB)} {
-  if {[clock seconds] >= $wait_end} {
-    puts [format "eco: FAIL, %.1f GB of memory available after %s min, detailed routing needs %s" \
-      $available_gb $wait_min $::env(VPC_ECO_MIN_FREE_GB)]
-    exit 1
-  }
-  eco_step [format "waiting for memory: %.1f GB available, %s needed" $available_gb $::env(VPC_ECO_MIN_FREE_GB)]
-  after 30000
-}
-round_route eco $touched
-eco_step "routed [dict size $touched] nets again"
-
-round_write
-eco_step "done"
+# The flow's own route stages run from here (make eco-layout), with the global
+# route stage's repair left out: the round's repair closed timing above, and that
+# repair would resize and move start cells that [frozen] keeps
+round_write_unrouted eco
+eco_step "done, the flow's route stages follow"

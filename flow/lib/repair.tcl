@@ -5,11 +5,11 @@
 #   1. repairs slew and load with margins (repair_design);
 #   2. repairs setup, then hold, with margins (repair_timing, no buffer removal);
 #   3. legalizes only the new and resized cells, all others held LOCKED;
-#   4. removes the wires of every net whose pins changed or moved, routes those nets
-#      globally and in detail, and places filler cells again.
+#   4. clears the wiring of every signal net (round_write_unrouted).
 # The clock tree is left as it is: clock-pin slew is the tree builder's to meet.
-# Writes RESULTS_DIR/5_route.odb and 5_route.sdc, from which the flow's own final
-# stages make the fill, the final netlist, the SPEF and the GDS.
+# Writes RESULTS_DIR/4_cts.odb and 4_cts.sdc, from which the flow's own global
+# route, detailed route, fill and final stages run (make repair), as for the late
+# change.
 #
 # Environment: VPC_REPAIR_ODB (routed database), VPC_REPAIR_SPEF_DIR (SS.spef and FF.spef of
 # the sign-off run), VPC_SDC (the flow's constraints), VPC_REPAIR_SETUP_MARGIN and
@@ -44,11 +44,8 @@ round_record
 
 set dry [expr {[info exists ::env(VPC_REPAIR_DRY)] && $::env(VPC_REPAIR_DRY) eq "1"}]
 
-# The incremental global router follows every change from here on
+# The flow's fill stage places the fillers again after routing
 remove_fillers
-if {!$dry} {
-  global_route -start_incremental
-}
 
 # 1. Slew and load, 2. setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -59,18 +56,17 @@ repair_report repair
 # 3. Legalize only what the round added or resized
 round_legalize
 
-# 4. Reroute every net whose pins changed, or that touches a new, resized or moved cell
+# 4. Count what changed: the nets on a new, resized or moved cell, and those whose pins changed
 set edits [round_edits]
 set touched [dict get $edits touched]
 puts "repair: [dict get $edits added] cells added, [dict get $edits resized] resized, [dict get $edits moved] moved,\
-  [dict get $edits rewired] other nets rewired; [dict size $touched] nets to reroute"
+  [dict get $edits rewired] other nets rewired; [dict size $touched] nets changed"
 
-# A dry run stops here, before any routing, and writes nothing
+# A dry run stops here and writes nothing
 if {$dry} {
-  puts "repair: dry run, stopped before routing"
+  puts "repair: dry run, stopped before writing"
   exit 0
 }
 
-round_route repair $touched
-round_write
-puts "repair: done"
+round_write_unrouted repair
+puts "repair: done, the flow's route stages follow"
