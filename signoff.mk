@@ -13,7 +13,7 @@ JUDGED_CHAINS = $(firstword $(wildcard $(BUILD_DIR)/reports/asap7/vpc/$(JUDGED_V
 OWN_DIR = $(CURDIR)/build/own
 
 .PHONY: signoff signoff-frozen signoff-eco release vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
-  clock-report clock-report-fault flat-sta flat-sta-fault image-routed repair repair-dry repair-signoff
+  clock-report clock-report-fault flat-sta flat-sta-fault image-routed image-final repair repair-dry repair-signoff
 
 # Both levels from their sources: the frozen level to GDS and its sign-off, the
 # late change as a round on it, then the views of both. Every step runs, and the
@@ -24,6 +24,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO_VARIANT) || failed="$$failed views-eco"; \
+	$(MAKE) --no-print-directory image-final || failed="$$failed image-final"; \
+	$(MAKE) --no-print-directory image-final IMAGE_VARIANT=$(ECO_VARIANT) || failed="$$failed image-final-eco"; \
 	if [ -z "$$failed" ] && ! grep -q '[^[:space:]]' signoff/pending; then \
 	  $(MAKE) --no-print-directory release || failed="$$failed release"; \
 	fi; \
@@ -154,6 +156,15 @@ flat-sta-fault:
 image-routed:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/vpc_routed.png -rd width=1200
+
+# Picture of a finished level's cells by unit, lanes told apart, macros outlined:
+# IMAGE_VARIANT (the signed-off frozen variant by default) to its reports folder
+IMAGE_VARIANT ?= $(FROZEN_VARIANT)
+IMAGE_REPORTS = $(BUILD_DIR)/reports/asap7/vpc/$(IMAGE_VARIANT)
+image-final:
+	VPC_BOXES_STAGE=6_final $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(IMAGE_VARIANT),$(ORFS)) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(IMAGE_REPORTS)/layout_boxes_6_final.csv -rd image=$(IMAGE_REPORTS)/vpc_final.png
 
 # Repair round on the routed level (flow/lib/repair.tcl), against the parasitics of
 # the sign-off run, into a variant of its own; then the flow's fill, final netlist,

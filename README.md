@@ -165,7 +165,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, `signoff lock`, bench and mutants by the sign-off command, and the flow through global placement with the placed-design checks, the floorplan check and its fault run, and `signoff run --early`; prints `N passed, N failed` |
+| `make ci` | The test command: model checks, `signoff lock`, bench, mutants and coverage by the sign-off command, the bench and coverage on the patched sources, and the flow through global placement with the placed-design checks, the floorplan check and its fault run, and `signoff run --early`; prints `N passed, N failed` |
 | `make bench` | The ten bench runs, through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid and placement (`LANES=2` by default) |
 | `make timing`, `make ir`, `make image` | Placed timing at SS, static IR with modelled bumps, the layout picture |
@@ -173,12 +173,12 @@ Open:
 | `make signoff` | Both levels from a clean checkout: `signoff-frozen` (the frozen level to GDS, the flow's routed timing, the sign-off command, the repair round where needed, every own check), `signoff-eco` (the late change's round on the signed-off variant, its sign-off, the SRAM placement check and the own checks of a routed level), the views of both, and `make release` when signoff/pending is empty (most of a day; not in CI) |
 | `make check-targets`, `make scan-shift`, `make clock-report`, `make flat-sta` | The own checks of `make signoff`, each with a `-bad` or `-fault` target that must fail |
 | `make image-routed` | The routed layout picture from the GDS |
-| `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (it reroutes the changed nets with every other net held as fixed metal), the same round stopped before routing, and the sign-off command on its result (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
-| `make round-test` | Unit test of the rounds' held-net routing on a small wire (in CI) |
+| `make image-final` | The finished level's cells coloured by unit, the two cull lanes in two shades, SRAMs outlined (`IMAGE_VARIANT=lanes2_eco` for the late change; in `make signoff`) |
+| `make repair`, `make repair-dry`, `make repair-signoff` | The scripted repair round on the routed database into the variant `lanes2_repair` (its edits, then the flow's own route of every signal net, fill and GDS), the same round stopped before writing, and the sign-off command on its result (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff` runs the round where its sign-off run finds setup, hold, slew or load misses |
 | `make vt-round`, `make vt-signoff` | Vt swaps of the same footprint on the routed level into the variant `lanes2_vt` (cells on failing setup paths and drivers of nets over the slew limit, clock nets excepted), then the flow's final stages, and the sign-off command on it |
 | `make views` | The hand-off views of the routed level (the repaired one where it exists) in build/views/VARIANT: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and an SDC for each mode, then their check, which includes a timing model with two corners loaded that must be refused (`make views-fault`); `VIEWS_VARIANT=lanes2_eco` for the late change |
-| `make eco-sources`, `make eco-bench` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench on them (in CI) |
-| `make eco`, `make eco-dry`, `make eco-signoff` | The late change as a round on the frozen routed database into the variant `lanes2_eco` (patched synthesis, proof of the unchanged cones, edits, placement in the regions, chains, clock leaves, repair, incremental routing, fill, GDS), the same round stopped before routing with its edit counts, and `signoff run signoff/vpc_eco.toml` |
+| `make eco-sources`, `make eco-bench`, `make eco-coverage` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench, and its coverage, on them (in CI) |
+| `make eco`, `make eco-dry`, `make eco-signoff` | The late change as a round on the frozen routed database into the variant `lanes2_eco` (patched synthesis, proof of the unchanged cones, edits, placement in the regions, chains, clock leaves, repair; then the flow's own route of every signal net, fill and GDS), the same round stopped before writing the level, with its edit counts, and `signoff run signoff/vpc_eco.toml` |
 | `make eco-macros`, `make eco-macros-bad` | The sixteen SRAMs of the late change's database against the frozen one (origin, orientation, status), and a copy with one SRAM mirrored that must fail |
 | `make release` | `signoff run --release --record` on both levels |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
