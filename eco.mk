@@ -67,7 +67,7 @@ ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF
   VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco-round eco eco-layout eco-dry eco-signoff eco-macros eco-macros-bad
+.PHONY: eco-synth eco-round eco eco-layout eco-vt eco-dry eco-signoff eco-macros eco-macros-bad
 
 # Synthesize the patched RTL with the frozen flow's synthesis
 eco-synth: eco-sources
@@ -106,6 +106,20 @@ eco-layout:
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt
+
+# Vt swaps of the same footprint on the late change's routed level, in place, against
+# the parasitics of its sign-off run, for the misses that the route leaves: setup,
+# slew and hold (flow/lib/vt_round.tcl). Start cells that [frozen] keeps are left
+# alone (the round's list of them), and no wire changes. The routed database before
+# the swaps is kept as 5_route_before_vt.odb, and the final stages follow.
+ECO_VT_SPEF_DIR ?= $(ECO_OUT)/parasitics
+eco-vt:
+	test -f $(ECO_RESULTS)/5_route_before_vt.odb || cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_before_vt.odb
+	VPC_REPAIR_ODB=$(ECO_RESULTS)/5_route_before_vt.odb VPC_REPAIR_SPEF_DIR=$(abspath $(ECO_VT_SPEF_DIR)) \
+	  VPC_VT_KEEP=$(ECO_OBJECTS)/eco_frozen_kept.txt \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_round.tcl RUN_LOG_NAME_STEM=eco_vt
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
 
 # The same round stopped before routing, with its edit counts and a database for inspection
 eco-dry: eco-synth

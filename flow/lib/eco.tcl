@@ -1490,6 +1490,15 @@ dict for {name start} $start_cells {
   dict incr tally $fate
   dict set fates $unit $tally
 }
+# The start cells outside the changed units, which [frozen] keeps in place and
+# master, for later rounds on the routed level to leave alone
+set kept_file [open $::env(OBJECTS_DIR)/eco_frozen_kept.txt w]
+dict for {name start} $start_cells {
+  if {[round_unit_of $unit_paths $name] eq ""} {
+    puts $kept_file $name
+  }
+}
+close $kept_file
 set report [open $::env(REPORTS_DIR)/eco_frozen_cells.txt w]
 puts $report "# Start cells by instance: removed, replaced, moved, kept in place (flow/lib/eco.tcl)"
 dict for {unit fate} $fates {
