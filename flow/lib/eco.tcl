@@ -1237,6 +1237,7 @@ proc eco_loads {net} {
   return $loads
 }
 set swept 0
+set spared {}
 set queue [dict keys $rewired_nets]
 while {[llength $queue]} {
   set name [lindex $queue end]
@@ -1254,6 +1255,12 @@ while {[llength $queue]} {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [eco_loads [$iterm getNet]]} {
         set dead 0
       }
+    }
+    # A start cell outside the changed units stays, loads or not, since [frozen]
+    # keeps it (on F8: 5 hold buffers into removed register-block logic)
+    if {$dead && [dict exists $start_cells [$inst getName]] && [round_unit_of $unit_paths [$inst getName]] eq ""} {
+      set dead 0
+      lappend spared [$inst getName]
     }
     if {$dead} {
       foreach iterm [$inst getITerms] {
@@ -1296,7 +1303,8 @@ if {$undriven} {
   puts "eco: FAIL, $undriven nets are left without a driver"
   exit 1
 }
-eco_step "swept $swept cells left without loads"
+eco_step "swept $swept cells left without loads; kept [llength [lsort -unique $spared]] start cells outside the changed units\
+  that are left without loads: [lrange [lsort -unique $spared] 0 9]"
 
 # Legalize the new cells with every other cell held where it is
 round_legalize
@@ -1467,6 +1475,7 @@ close $report
 # moved, or kept in place. Start cells outside the units are counted the same way
 # under "other"; the sign-off's [frozen] check judges them.
 set fates [dict create]
+set changed_starts {}
 foreach unit [concat $unit_paths other] {
   dict set fates $unit [dict create removed 0 replaced 0 moved 0 kept 0]
 }
@@ -1489,6 +1498,10 @@ dict for {name start} $start_cells {
   set tally [dict get $fates $unit]
   dict incr tally $fate
   dict set fates $unit $tally
+  if {$fate in {replaced moved}} {
+    lappend changed_starts [format "%s %s: %s %s -> %s %s" $fate $name $master $location \
+      [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 # The start cells outside the changed units, which [frozen] keeps in place and
 # master, for later rounds on the routed level to leave alone
@@ -1506,6 +1519,10 @@ dict for {unit fate} $fates {
     [dict get $fate removed] [dict get $fate replaced] [dict get $fate moved] [dict get $fate kept]]
   puts $report $line
   puts "eco: start cells $line"
+}
+foreach line $changed_starts {
+  puts $report $line
+  puts "eco: start cell $line"
 }
 close $report
 
