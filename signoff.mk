@@ -53,12 +53,18 @@ signoff-frozen:
 	if [ -n "$$failed" ]; then echo "make signoff-frozen: FAILED in$$failed"; exit 1; fi; \
 	echo "make signoff-frozen: every step passed"
 
-# The late change on the signed-off level, its sign-off, the SRAM placement against
-# the frozen level, and the own checks that judge a routed database
+# The late change on the signed-off level, its sign-off (with Vt swaps in place and a
+# second sign-off run where the first finds setup, hold, slew or load misses: the
+# late change takes no repair round, which would add cells and wires), the SRAM
+# placement against the frozen level, and the own checks that judge a routed database
 signoff-eco:
 	$(MAKE) --no-print-directory eco
 	failed=""; \
 	$(MAKE) --no-print-directory eco-signoff; \
+	if python3 scripts/needs_repair.py $(ECO_OUT)/report.json; then \
+	  $(MAKE) --no-print-directory eco-vt || failed="$$failed eco-vt"; \
+	  $(MAKE) --no-print-directory eco-signoff; \
+	fi; \
 	grep -q '"verdict": "PASS"' $(ECO_OUT)/report.json || failed="$$failed eco-signoff"; \
 	for step in eco-macros eco-macros-bad \
 	  "check-targets VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT)" \

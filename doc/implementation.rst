@@ -272,7 +272,7 @@ flow/lib/eco.tcl then removes the frozen cells that no patched cell replaces,
 creates the new ones (flops as scan flops), places them in each lane's
 region or within 20 um of ``u_regs`` and ``u_cfg_cdc`` with every other cell
 LOCKED, hangs each new flop on the clock leaf within reach that has the
-fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells left without loads,
+fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells left without loads (but not start cells outside the changed units, which ``[frozen]`` keeps, loads or not),
 repairs the changed nets with every cell and net that it has not changed held,
 legalizes, and writes the level without signal wiring (``round_write_unrouted``,
 above). The flow's own global route, detailed route, fill, final netlist, SPEF
