@@ -374,9 +374,34 @@ when the rasterizer's y grows with the snapped y, and must be mirrored in y
 otherwise. The field layout and the order of a write against traffic are in
 the interface document (Blackfish-VPC interface, section Sample positions).
 
-The chain lengths above are the plan's. The runs table has no ECO run yet,
-so no run has measured the ECO database's chains, timing, power or IR
-drop.
+What the ECO database changes in the layout:
+
+- Registers: the new SAMPLE_POS register and its crossing (holding, shadow,
+  delay and lane copy flops) are added as scan flops in ``u_regs`` and
+  ``u_cfg_cdc``, each hung on a clock leaf within reach and stitched into
+  the nearest chain after a kept flop.
+- Cells: only cells of the four changed instances (``u_regs``,
+  ``u_cfg_cdc`` and both lanes' ``u_smallprim``) are removed, replaced or
+  moved, and new cells are placed in the lanes' fenced regions or beside the
+  register block. Every other cell keeps its place and master, and the
+  SRAMs keep their origin and orientation.
+- Route: every signal net is routed again by the flow's own global and
+  detailed router, so no signal wire of the frozen database is kept, while
+  the power grid is the same. The ECO database therefore needs its own
+  parasitics and timing views (``make views VIEWS_VARIANT=lanes2_eco``); the
+  frozen database's SPEF and timing models do not describe it.
+
+Measured figures (run E8, on the frozen level of run F8; the runs table gives
+each run's commit): the round adds 2,540 cells and removes 1,307, of which
+145 added flops join the scan chains (8 chains of 12,362 flops, against
+12,217 in the frozen database), and replaces 3 inverters by larger ones in
+``u_regs`` and ``u_cfg_cdc``. After its repair the round's own timing is
+the frozen database's: setup +10.3 ps at SS, hold +4.6 ps at FF, with the
+changed nets estimated from placement. Global routing of every net needed
+3.2% more wire than the frozen level (911,020 against 883,099 um) with no
+overflow. The detailed route of every net came out clean in seven passes; the
+finished database's timing, power and IR drop are not measured yet (run E8
+was stopped in its final stages).
 
 Figures on the register-file model
 ----------------------------------

@@ -390,3 +390,43 @@ were made between commits; their RTL is described in the record.
      - 0 (24,832 after the first pass)
      - 14,467 cells
      - r15_sixth_pass.rst
+   * - EC1
+     - 967db83
+     - coverage of the patched sources (``make eco-coverage``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r16_full_route_eco.rst
+   * - CI8
+     - 76e6969
+     - ``.ci/run`` on a clean clone, beside F8: 11 passed, 43 min 32 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r16_full_route_eco.rst
+   * - F8
+     - 078c6be
+     - clean ``make signoff-frozen`` to GDS (detailed route 1 h 56 min); sign-off F8S with --record
+     - +10.3 (F8S)
+     - 0
+     - +9.8 (FF +4.6)
+     - 0
+     - 0 (24,832 after the first pass)
+     - as F7
+     - r16_full_route_eco.rst
+   * - E8
+     - 1dc611a on F8
+     - late change: round, then the flow's route of every signal net (detailed route clean; fill and final stages cut off by the stop)
+     - +10.3 (round)
+     - 0
+     - +9.8 (FF +4.6, round)
+     - 0
+     - 0 (26,396, 3,801, 2,474, 47, 2, 2 and 0 after the passes)
+     - 2,540 cells added, 1,307 removed
+     - r16_full_route_eco.rst

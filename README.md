@@ -8,25 +8,33 @@ setup in order and primitives that cross the near plane or the guard band to
 the clipper. It is built in ASAP7 at 888 ps (1.125 GHz) at SS, with 16 SRAM
 macros, and signed off flat.
 
-![Run F3, placed](runs/vpc_placed.png)
+![Run F8, signed off (F8S)](runs/vpc_final.png)
 
-The picture shows run F3's placement, cells coloured by unit: vertex queue
-blue, transform green, register block and crossing light green and cyan in
-the south-west, issue orange and release yellow between the two rows of
-vertex-buffer copies (hatched channels), cull lanes purple, each with its
-fenced small-primitive region (box, pink) and the region's free padding,
-output packing red along the east pins, clip queue grey. It is drawn by
-scripts/layout_image.py (`make image`).
+The picture shows run F8's finished level, which its sign-off run F8S
+passed, cells coloured by unit: vertex queue blue, transform green, register
+block and crossing light green and cyan in the south-west, issue orange and
+release yellow between the two rows of vertex-buffer copies (hatched
+channels), cull lane 0 dark purple in the north-east and lane 1 light
+purple in the south-east, each with its fenced small-primitive region (dark
+and light pink) and the region's free padding, output packing red along the
+east pins and beside the register block, clip queue grey; the sixteen SRAMs
+are outlined. It is drawn by scripts/layout_image.py (`make image-final`).
 
 ## Status
 
 `vpc`, the frozen RTL (signoff/vpc.toml), is signed off: run F7R gave
 SIGNOFF PASS on run F7, which `make signoff` built from a clean clone of
-commit 30a4217 with build/ empty (runs/r15_sixth_pass.rst). `vpc_eco`, the
-late change that moves the small-primitive test to four programmable sample
-positions, taken as an ECO on the frozen database (signoff/vpc_eco.toml), is
-not signed off: its round has no routed result yet. Each figure names its
-run in runs/runs.rst and the commit it was built from.
+commit 30a4217 with build/ empty (runs/r15_sixth_pass.rst). Run F8, `make signoff-frozen` from a clean
+clone of commit 078c6be with build/ empty on the replaced machine, routed
+exactly as F7 (the same violations pass by pass), and its own sign-off run
+F8S, with `--record`, gave SIGNOFF PASS (28 groups) and wrote the same
+runs/signoff.csv, byte for byte, as F7R (runs/r16_full_route_eco.rst).
+`vpc_eco`, the late change that moves the small-primitive test to four
+programmable sample positions, taken as an ECO on the frozen database
+(signoff/vpc_eco.toml), is not signed off yet. There is no release 1.0: the
+release run (`make signoff` of both levels from a clean checkout, then
+`make release`) has not been run. Each figure names its run in runs/runs.rst
+and the commit it was built from.
 
 **RTL freeze.** The outline is fixed: core 280.80 x 140.40 um, die
 289.44 x 144.72 um, die_area_um2 41,887.8, which the locked limits hold as a
@@ -36,33 +44,35 @@ register set, so `vtx_ready` fell for about 16 cycles on every status read.
 A read now fetches the core status alone; the bench run `status_poll` sees
 no stalled cycle (495 with the old RTL).
 
-**Run F7.** `make signoff NUM_CORES=8 FULL_JOBS=8` from a clean clone took
-2 h 22 min to the end of the frozen level, its views and the start of the
-late change; detailed routing took 58 min (seven passes, 24,832 violations
-after the first, clean after the seventh, 41.0 GB peak). Its sign-off run in
-the same target (F7S) passed every group but record, which compared it with
-the figures of the older layout F5 in runs/signoff.csv. No repair round was
-needed, and every own check passed and failed on its bad input. F7R is the
-same sign-off command on F7 with `--record`: SIGNOFF PASS, 28 groups passed,
-and runs/signoff.csv now holds F7's figures, so a clean `make signoff` of
-this commit at eight threads is expected to reproduce them (not run again).
-
-**Late change.** The round on F7's routed database (E6, commit 0be6e76)
-added 2,540 cells, removed 1,312, resized 3 and rerouted 3,900 nets, within
-the level's goals, with setup and hold repaired back to the frozen figures
-(SS setup +10.3 ps, FF hold +4.6 ps, placement estimates on the changed
-nets). With every other net held, its first routing try left 144
-violations; the second try stopped with DRT-0218 on 197 nets, because the
-first try had rewritten the guides of the nets it routed. The rounds now put
-those guides back before each later try; run E7 with that change stopped the
-same way (the guides of the 3,900 routed nets were unchanged by the first
-try, so that was not the cause), and the DRT-0218 stop is open.
+**Late change: every signal net routed again.** Routing only the nets that
+the late change touches, over the routed level, did not close in three
+ways: with every other net open (R1: 47 min a pass at 42 GB, stopped with
+DRT-1231), with every other net held as fixed metal (R6, R7: 2 to 7
+violations kept from the ninth pass to the 54th, since held metal cannot
+make way), and with the held nets near the last violations opened in a
+second try (R10, E6, E7: stopped with DRT-0218 on about 197 nets, cause not
+found). So the round (and the repair round) now ends after its edits,
+chains, clock leaves, repair and legalization, clears the wiring of every
+signal net, and the flow's own global route, detailed route, fill and final
+stages route the whole level again, with the global route stage's repair
+left out so that no start cell outside the changed units is resized or
+moved. It costs a full route: 16 min of global and 1 h 56 min of detailed route at 8 threads on
+this machine for the frozen level (F8), and the goal on nets rerouted is
+left out of signoff/vpc_eco.toml since it would bound nothing. A route of
+only the changed nets stays open, with R6's 2 violations as its best
+figure. Run E8, the round on F8 followed by the flow's route, got through the
+round (within the cell goals, no start cell outside the changed units
+removed, replaced or moved), the global route (no overflow, 3.2% more wire
+than F8) and the detailed route, clean after seven passes (26,396, 3,801, 2,474, 47, 2, 2 and 0
+violations; F8: 24,832 to 0 in seven), but its fill, final stages and GDS
+were still running at the stop, so `vpc_eco` has no finished database and
+no sign-off yet.
 
 ### vpc (frozen RTL)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F7R: SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults not applicable; record written). F7S, inside `make signoff`: 28 passed, failed record only (compared with F5's figures). F5S: failed slack and electrical | F7R, F7S, 30a4217 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F8S, inside `make signoff-frozen` from a clean clone, with `--record`: SIGNOFF PASS, 28 groups passed, the recorded figures equal to F7R's; its setup and hold slack at every corner, clock-pin slew (46.1 ps), IR drop (2.22%), power (203.8 mW) and wire length (706,063 um) equal F7R's (its slew and load items were not compared). F7R: SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults not applicable; record written). F7S, inside `make signoff`: 28 passed, failed record only (compared with F5's figures). F5S: failed slack and electrical | F8S, 078c6be; F7R, F7S, 30a4217 |
 | Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F7R: +10.3 ps at SS, +205.7 ps at TT, +273.2 ps at FF; shift +619.7 ps at SS. F5S: -14.5 ps | F7R, 30a4217; F5S, f049b4f |
 | Hold, SS and FF, both modes | >= 0 | F7R: SS +9.8 ps, TT +7.9 ps, FF +4.6 ps (func and shift) | F7R, 30a4217 |
 | Hold buffers | as few as the tree allows | F7: 7,125 (6,809 after the tree, 316 at global route); F5: 6,961; F2: 11,707 | F7, 30a4217; F5, f049b4f; F2, 980ea9b |
@@ -87,68 +97,61 @@ try, so that was not the cause), and the DRT-0218 stop is open.
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
-| CI time | about 20 minutes | CI7: 11 passed, 0 failed, 21 min 55 s on a clean clone of 30a4217 with an empty HOME, 4 flow threads and 2 sign-off jobs, beside F7's sign-off run: flow to global placement with its checks 20 min, verification steps 6 min in parallel. CI5: 43 min 22 s on the earlier machine | CI7, 30a4217; CI5, 6aacfdb |
+| CI time | about 20 minutes | CI8: 11 passed, 0 failed, 43 min 32 s on a clean clone of 76e6969 with an empty HOME, beside F8's placement and detailed route (the flow to global placement took 41 min of it); the CI of the last landing (078c6be) took 21 min 24 s. CI7: 11 passed, 21 min 55 s on a clean clone of 30a4217 beside F7's sign-off run | CI8, 76e6969; CI7, 30a4217 |
 
-### vpc_eco (late change, round run up to routing)
+### vpc_eco (late change, on F8's routed level)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run: E6 and E7 (on F7) stopped in their second routing try with DRT-0218 on about 197 nets; E5 (on F3) was stopped in detailed routing | E6 0be6e76, E7 working tree on F7 |
-| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured (no routed database); `make eco-macros` compares the sixteen SRAMs, and a copy with one mirrored fails | e3dd5ba |
-| Cells added, removed, resized; nets rerouted | at most 3,150, 1,320, 105 and 5,250 (plan estimate and half again) | E6, on F7's routed database: 2,540 added, 1,312 removed, 3 resized, 3,900 nets, no kept cell moved; setup +10.3 ps, hold +4.6 ps (FF) after the round's repair. E5, on F3's routed database: 2,550 added, 1,308 removed, 4 resized, 3,916 nets, no kept cell moved; setup +5.0 ps and hold +5.8 ps (FF) after the round's repair, placement parasitics on the changed nets | E5, e3dd5ba on F3 |
-| Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de |
+| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run yet: E8 routed clean, but its final stages were still running at the stop | E8, 1dc611a on F8 |
+| Routing | clean | E8 (detailed route at 14 threads, 1 h 14 min): global route no overflow, 911,020 um (F8: 883,099); violations after each detailed pass 26,396, 3,801, 2,474, 47, 2, 2 and 0; 0 antenna violations; peak 43.4 GB. F8: 24,832, 3,148, 1,772, 43, 3, 3, 0 | E8, 1dc611a on F8 |
+| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured (sign-off `[frozen]` and `make eco-macros` need the finished database) | |
+| Start cells outside the changed units | kept in place and master | E8, the round's count: 108,485 kept, none removed, replaced or moved (2 hold buffers left without loads are kept); the route stages after it ran no repair (left out) and found no antenna violation; the finished database is not yet compared with `[frozen]`. Within the excepted instances: lane 0 and lane 1 `u_smallprim` 392 removed and 911 kept each, `u_regs` 523 removed, 2 replaced, 1,011 kept, `u_cfg_cdc` 1 replaced, 2,191 kept | E8, 1dc611a on F8 |
+| Cells added, removed, resized | at most 3,150, 1,320 and 105 (plan estimate and half again) | E8, the round's count: 2,540 added, 1,307 removed, 3 resized, 145 flops added, 3,900 nets changed; setup +10.3 ps at SS and hold +4.6 ps at FF after the round's repair (placement estimates on the changed nets). E6 (before the sweep kept start cells): 1,312 removed | E8, 1dc611a on F8 |
+| Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de; CI8, 76e6969 |
 | Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
-| Coverage on the patched design | 90% of lines and branches | not run this round | |
+| Coverage on the patched design | 90% of lines and branches | EC1 (`make eco-coverage`): 100% of 970 lines and 274 branches, 6 of 6 items, the same three exclusions as the frozen design | EC1, 967db83 |
+| Views | every view builds and passes its check | not run (needs the finished database) | |
 
 Closed in this round:
 
-- The rounds on the routed level (repair and late change) route their nets
-  with every other net held as fixed metal, so that a round no longer costs
-  a full route: 25 nets in 19 minutes at 18 GB (R2) against 47 minutes a
-  pass at 42 GB with every net open (R1). `make round-test` checks the
-  hold in CI.
-- The rounds' legality check no longer trips on the gate padding of levels
-  built before it (F5: 4,676 cells).
-- The late change's round waits for the router's memory instead of
-  stopping, and sign-off targets take `SIGNOFF_FLAGS=--record`.
+- The rounds on the routed level route every signal net again with the
+  flow's own stages (above); the held-net routing, its `VPC_ROUND_*`
+  settings and `make round-test` are gone, and runs/ keeps their records.
+- The late change's round reports its start cells by excepted instance
+  (removed, replaced, moved, kept, in reports/.../lanes2_eco/eco_frozen_cells.txt)
+  and no longer sweeps start cells outside the changed units.
+- Coverage of the patched design (EC1), in CI as `make eco-coverage`.
+- `make image-final` draws a finished level by unit with the two cull lanes
+  told apart; `make signoff` draws both levels.
+- The late change's level routes clean with the flow's own route (E8:
+  seven passes, 26,396 violations after the first and 0 after the last).
+- A second clean build of the frozen level (F8, commit 078c6be) routed
+  exactly as F7 (24,832, 3,148, 1,772, 43, 3, 3 and 0 violations).
 
 Open:
 
-- `vpc_eco` has no routed database: the held-net routing's second try
-  stops with DRT-0218 (E6, E7); the cause is not found.
-
-- Neither level is signed off. The last sign-off runs are F5S (setup -14.5
-  ps at SS, one net's slew 342 ps at FF) and F5V (after the Vt round: only
-  that slew, 339 ps at FF, and the record check). `make repair` on F5 has
-  its edits (13 buffers, one Vt swap, setup +12.4 ps in its own timing) but
-  no routed result yet: R6 (the other nets held, cell pins disconnected)
-  went from 430 violations after its first pass to 2 to 7 from the ninth
-  pass on and was stopped in its 54th; R7 (held ends copied exactly) went
-  the same way. R2, with the held pins left on their special nets, routed the
-  same nets clean in seven passes and then crashed writing access points.
-  Next: read where the last violations stand, or avoid R2's crash; then the
-  recorded sign-off run of the repaired level, flat-sta on it, and `make
-  eco` on it.
-- `make signoff` as committed would judge F5 itself, but F5 was built by an
-  earlier commit whose pending list still held two stale rows, so its own
-  sign-off run was stopped and F5S run from a later checkout. F5 was also
-  built before the gate padding and the region spread of commit 0aba251, so
-  a clean `make signoff` today builds a different layout, and runs/signoff.csv
-  holds F5S's figures.
-- `vpc_eco` has no routed database, sign-off, `[frozen]` comparison or
-  views, and there is no release. The round (E5, on F3) is within the
-  level's goals up to routing.
-- The placement changes of F6 are not detail-routed, so their effect on the
-  first routing pass and the routing time (3 h 47 min on F3) is not
-  measured; the spread lowers the peaks but adds 8% of wire and 17% of M2
-  demand. A full detailed route still needs about 40 GB on eight threads.
+- `vpc_eco` is not signed off: E8 routed clean, but its final stages were still running at the stop,
+  so there is no finished database, sign-off, `[frozen]` or SRAM
+  comparison, own checks or views of it; the release run does all of them.
+- Release 1.0 has not been run. On this machine the flow runs about twice
+  as slow as on F7's (F8: placement 19 min, clock tree 15 min, global route
+  16 min, detailed route 1 h 56 min at 8 threads, against 9, 5, 7 and 58
+  min), so `make signoff` of both levels takes longer than one working
+  session; it is started first in the next one.
+- `make eco-vt` (Vt swaps of the same footprint on the late change's routed
+  level, hold included, start cells outside the changed units left alone)
+  has not run.
+- Routing only a round's changed nets over the routed level (best: R6, 2
+  violations left; DRT-0218 in the held-net tries, cause not found).
+- `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
+  replaces only 2 and 1 of their start cells and removes none in
+  `u_cfg_cdc`: the sign-off's clock tree item also counts each added flop
+  against `[frozen]`, and the 101 new flops of the crossing have no common
+  name pattern to narrow to.
 - The placed IR estimate reads over 3% even with three-cut stacks (VDD
   3.78%, VSS 3.59% at SS on F3's placement, default activity), though
-  sign-off measured 1.48% and 2.22% on F1.
-- `make flat-sta` has not run on a routed level, since it needs a finished
-  sign-off run's report.
-- CI takes about 43 minutes (CI5, beside a router) against its 20-minute
-  aim.
+  sign-off measured 1.48% and 2.22% on F7.
 - Two mutants of the frozen design survive, as before: a carry-save bit of
   the snap that no legal operand was seen to reach, and the vertex-queue read
   address, since the queue is always bypassed (runs/r05_mutants.rst).
