@@ -275,7 +275,21 @@ LOCKED, hangs each new flop on the clock leaf within reach that has the
 fewest sinks, stitches it into the nearest chain after a kept flop, sweeps cells left without loads (but not start cells outside the changed units, which ``[frozen]`` keeps, loads or not),
 repairs the changed nets with every cell and net that it has not changed held,
 legalizes, and writes the level without signal wiring (``round_write_unrouted``,
-above). The flow's own global route, detailed route, fill, final netlist, SPEF
+above). Since every signal net is routed again, a kept net's extracted slew
+holds only roughly: on E8 the 77-load net ``u_assembly/net29619`` read
+332.4 ps at FF against the Liberty limit of 320 ps, where F8 had 314.8 ps.
+So the kept nets whose slew at the start level comes within the slew margin
+(20%) of the limit at any loaded corner are opened to slew repair as well,
+with their drivers held and their loads freed for the buffering only, so that
+repair buffers them and resizes no start cell outside the changed units (the
+dry round on F8 opened four such nets and buffered all four). Each new cell
+and net takes a name that no cell or net of the level has, because the
+netlist written from the database declares both in one name space: E8's
+round gave 281 nets the name of a new cell (its clock leaf buffers, and cells
+of the patched synthesis whose names the frozen netlist used for nets), and
+the sign-off command's netlist reader refused it. The round stops if any net
+shares a name with a cell (``round_check_names``, also in the repair
+round). The flow's own global route, detailed route, fill, final netlist, SPEF
 and GDS follow in ``lanes2_eco`` (``do-route``, ``do-finish``, ``do-gds``),
 so every signal net of the level is routed again. The global route stage's
 repair is left out for this variant (``SKIP_INCREMENTAL_REPAIR=1``): the

@@ -601,13 +601,15 @@ if {$missing} {
 eco_step "found the routed nets at [dict size $group_net] unit inputs and [dict size $group_edges] unit outputs"
 
 # New net under a free name
+# A new net's name differs from every net and every instance, since the netlist that
+# sign-off writes from the database declares both in one name space
 proc eco_new_net {name} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
-  for {set index 1} {$net eq "NULL"} {incr index} {
-    set net [odb::dbNet_create $block "${name}_eco$index"]
+  set free $name
+  for {set index 1} {[$block findNet $free] ne "NULL" || [$block findInst $free] ne "NULL"} {incr index} {
+    set free "${name}_eco$index"
   }
-  return $net
+  return [odb::dbNet_create $block $free]
 }
 
 # Match the needed patched cells to frozen ones, from the unit inputs and the
@@ -803,12 +805,13 @@ dict for {name unit} $old_insts {
 eco_step "removed $removed frozen unit cells ([join [lmap {unit count} $removed_by_unit {string cat $unit " " $count}] {, }])"
 
 # Name for a new cell that no cell of the routed level had, so that the counts
-# tell a new cell from a kept one
+# tell a new cell from a kept one, and that no net has
 proc eco_free_name {name} {
   global start_names
   set block [ord::get_db_block]
   set free $name
-  for {set index 1} {[$block findInst $free] ne "NULL" || [dict exists $start_names $free]} {incr index} {
+  for {set index 1} {[$block findInst $free] ne "NULL" || [$block findNet $free] ne "NULL" ||
+      [dict exists $start_names $free]} {incr index} {
     set free "${name}_eco$index"
   }
   return $free
@@ -846,7 +849,7 @@ proc eco_tie {level iterm unit} {
   }
   set name [eco_free_name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_tie"]
   set tie [odb::dbInst_create $block [$db findMaster $cell] $name]
-  set net [eco_new_net $name]
+  set net [eco_new_net ${name}_net]
   [$tie findITerm $port] connect $net
   $iterm connect $net
   lappend created $tie
@@ -1063,7 +1066,7 @@ foreach {inst edge} $clocked {
     set source [[$nearest getFirstOutput] getInst]
     set name [eco_free_name "eco_clock_leaf_$leaves_added"]
     set buffer [odb::dbInst_create $block [$source getMaster] $name]
-    set best [eco_new_net $name]
+    set best [eco_new_net ${name}_net]
     $best setSigType CLOCK
     [$buffer findITerm A] connect [[$source findITerm A] getNet]
     [$buffer findITerm Y] connect $best
@@ -1362,7 +1365,70 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] changed nets open to repair"
 
+# The route after the round lays every signal net again, so a kept net's extracted
+# slew holds only roughly: on F8 the worst pin, u_assembly/_26284_/A2 at 77 loads,
+# read 314.8 ps at FF against 320 and 332.4 ps on the rerouted E8. Kept nets whose
+# slew at the start level, at any loaded corner, comes within the slew margin of its
+# limit are opened to slew repair too, with their drivers held, so that repair
+# buffers them and resizes no start cell. Their loads are freed for the buffering
+# only (a held load cannot be moved to a new buffer) and held again before timing
+# repair, which could resize them.
+proc eco_slew_report {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  return [sta::redirect_string_end]
+}
+set slew_limit ""
+foreach line [split [eco_slew_report] "\n"] {
+  if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)} $line -> slew_limit]} {
+    break
+  }
+}
+if {$slew_limit eq ""} {
+  error "eco: no slew limit found in report_check_types -max_slew"
+}
+set slew_near [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_near [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+# Back to the Liberty limit, which the written constraints then state for the design
+set_max_transition $slew_limit [current_design]
+set near_pins 0
+set near_nets [dict create]
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    incr near_pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [lsearch -exact $held_nets $net] >= 0} {
+      $net setDoNotTouch 0
+      dict set near_nets [$net getName] 1
+    }
+  }
+}
+set near_loads {}
+dict for {name _} $near_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [$inst isDoNotTouch] && [lsearch -exact $held_insts $inst] >= 0} {
+      $inst setDoNotTouch 0
+      lappend near_loads $inst
+    }
+  }
+}
+set near_loads [lsort -unique $near_loads]
+puts "eco: slew limit $slew_limit, $near_pins pins over [format %.1f $slew_near] at the start level;\
+  [dict size $near_nets] kept nets opened to slew repair, drivers held, [llength $near_loads] loads freed for it:\
+  [lrange [dict keys $near_nets] 0 9]"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach inst $near_loads {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(VPC_ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(VPC_ECO_HOLD_MARGIN) -skip_buffer_removal
 foreach net $held_nets {
@@ -1532,6 +1598,7 @@ vpc_restore_dont_touch $start_dont_touch
 # A dry run stops here. Its database goes to the objects folder for inspection,
 # never to the results.
 if {$dry} {
+  round_check_names eco
   write_db $::env(OBJECTS_DIR)/eco_dry.odb
   eco_step "dry run, stopped before writing the level, database in $::env(OBJECTS_DIR)/eco_dry.odb"
   exit 0

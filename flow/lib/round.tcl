@@ -166,6 +166,26 @@ proc round_edits {} {
   return $counts
 }
 
+# The netlist written from the database declares nets and instances in one name
+# space, and a reader refuses a name that is both: stop the round on any
+proc round_check_names {tag} {
+  set block [ord::get_db_block]
+  set inst_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set inst_names [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $inst_names [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    error "$tag: [llength $clashes] nets share a name with an instance: [lrange $clashes 0 9]"
+  }
+  puts "$tag: no net shares a name with an instance"
+}
+
 # Clear every signal net's wire and guides, and write the level as the flow's clock
 # tree stage would, so that the flow's own global route, detailed route, fill and
 # final stages run from it. The grid and the other special nets keep their wiring.
@@ -194,6 +214,7 @@ proc round_write_unrouted {tag} {
     $net clearGuides
   }
   puts "$tag: wiring and guides cleared from $cleared of $nets signal nets"
+  round_check_names $tag
   global_connect
   check_placement
   orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
