@@ -53,6 +53,9 @@ signoff-frozen:
 	if [ -n "$$failed" ]; then echo "make signoff-frozen: FAILED in$$failed"; exit 1; fi; \
 	echo "make signoff-frozen: every step passed"
 
+# The late change's bench runs and goals, for the latency check
+ECO_BENCH_TARGETS = BENCH_DESIGN=eco/design.json BENCH_LIMITS=signoff/vpc_eco.limits.toml
+
 # The late change on the signed-off level, its sign-off (with Vt swaps in place and a
 # second sign-off run where the first finds setup, hold, slew or load misses: the
 # late change takes no repair round, which would add cells and wires), the SRAM
@@ -67,8 +70,8 @@ signoff-eco:
 	fi; \
 	grep -q '"verdict": "PASS"' $(ECO_OUT)/report.json || failed="$$failed eco-signoff"; \
 	for step in eco-macros eco-macros-bad \
-	  "check-targets VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT)" \
-	  "check-targets-bad VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT)" \
+	  "check-targets VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT) $(ECO_BENCH_TARGETS)" \
+	  "check-targets-bad VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT) $(ECO_BENCH_TARGETS)" \
 	  scan-shift scan-shift-fault clock-report clock-report-fault flat-sta flat-sta-fault; do \
 	  $(MAKE) --no-print-directory $$step JUDGED_VARIANT=$(ECO_VARIANT) JUDGED_OUT=$(ECO_OUT) || failed="$$failed [$$step]"; \
 	done; \

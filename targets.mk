@@ -48,11 +48,19 @@ check-vt-bad:
 
 # Bench latency per primitive kind, and the workload rate
 
+# The bench's runs and goals: the frozen design's, or the late change's
+# (BENCH_DESIGN=eco/design.json BENCH_LIMITS=signoff/vpc_eco.limits.toml), whose runs
+# take several tests each
+BENCH_DESIGN ?= design.json
+BENCH_LIMITS ?= signoff/vpc.limits.toml
+LATENCY_CHECK = python3 scripts/check_bench_latency.py --design $(BENCH_DESIGN) --limits $(BENCH_LIMITS)
+
 check-latency:
 	mkdir -p $(TARGET_DIR)/latency
-	@$(call run_logged,python3 scripts/check_bench_latency.py --runs $(BENCH_RUNS),$(TARGET_DIR)/latency/check,^Bench latency: PASS)
+	@$(call run_logged,$(LATENCY_CHECK) --runs $(BENCH_RUNS),$(TARGET_DIR)/latency/check,^Bench latency: PASS)
 
-# Raise one setup latency of the mix run to 29, and remove every case line of the clip_strip run
+# Raise the first setup latency of the mix test to 29, and remove every case line of
+# the clip_strip test, each in the log of the run that holds the test
 LATENCY_BAD = $(TARGET_DIR)/latency_bad
 
 check-latency-bad:
@@ -60,10 +68,14 @@ check-latency-bad:
 	for copy in raised removed; do \
 	  mkdir -p $(LATENCY_BAD)/$$copy/bench && cp $(BENCH_RUNS)/bench/run.*.log $(LATENCY_BAD)/$$copy/bench/ || exit 1; \
 	done
-	sed -i '0,/setup latency max [0-9]*/s//setup latency max 29/' $(LATENCY_BAD)/raised/bench/run.test=mix.log
-	sed -i '/: case .* done in /d' $(LATENCY_BAD)/removed/bench/run.test=clip_strip.log
-	@$(call expect_fail,python3 scripts/check_bench_latency.py --runs $(LATENCY_BAD)/raised,$(LATENCY_BAD)/raised,FAILED mix: setup latency 29 cycles in case mix .*over 28)
-	@$(call expect_fail,python3 scripts/check_bench_latency.py --runs $(LATENCY_BAD)/removed,$(LATENCY_BAD)/removed,FAILED clip_strip: no case latency line)
+	mix=$$(grep -l '^\[mix\] .*setup latency max' $(LATENCY_BAD)/raised/bench/run.*.log) && [ $$(echo "$$mix" | wc -l) = 1 ] || \
+	  { echo "Bench latency: bad copy not made, no single log with the mix test"; exit 2; }; \
+	sed -i '0,/^\[mix\] .*setup latency max [0-9]*/{/^\[mix\] /s/setup latency max [0-9]*/setup latency max 29/}' "$$mix"
+	strip=$$(grep -l '^\[clip_strip\] .*: case .* done in ' $(LATENCY_BAD)/removed/bench/run.*.log) && [ $$(echo "$$strip" | wc -l) = 1 ] || \
+	  { echo "Bench latency: bad copy not made, no single log with the clip_strip test"; exit 2; }; \
+	sed -i '/^\[clip_strip\] .*: case .* done in /d' "$$strip"
+	@$(call expect_fail,$(LATENCY_CHECK) --runs $(LATENCY_BAD)/raised,$(LATENCY_BAD)/raised,FAILED mix: setup latency 29 cycles in case mix .*over 28)
+	@$(call expect_fail,$(LATENCY_CHECK) --runs $(LATENCY_BAD)/removed,$(LATENCY_BAD)/removed,FAILED clip_strip: no case latency line)
 
 # Four-state reset simulation
 

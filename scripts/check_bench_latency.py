@@ -10,7 +10,7 @@ import tomllib
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 CASE_DONE = re.compile(
-    r"^\[(?P<run>[^\]]+)\] (?P<pass>.+), cycle \d+: case (?P<case>\S+) done in \d+ cycles: "
+    r"^\[(?P<run>[^\]]+)\] (?P<pass>.+), cycle \d+: case (?P<case>.+?) done in \d+ cycles: "
     r"(?P<setup_count>\d+) setup slots, \d+ clip records, setup latency max (?P<setup>\d+) mean [0-9.]+, "
     r"lone clip latency max (?P<clip>\d+) over (?P<clip_count>\d+), queued clip max (?P<queued>\d+)")
 STEADY_WINDOW = re.compile(r"steady window cycles (\d+) to (\d+), (\d+) setup primitives")
@@ -25,6 +25,10 @@ BACKPRESSURE_PASSES = (
     (re.compile(r", clip_ready mostly low$"), "clip_ready mostly low"),
     (re.compile(r"^reset_pre, reset of \d+ cycles$"), "cut by a core reset"),
     (re.compile(r"^reset_post$"), "setup credits held after a core reset"),
+    # The late change's bench (sample position tests)
+    (re.compile(r", setup credits late$"), "setup credits in bursts"),
+    (re.compile(r"^core reset of \d+ cycles$"), "cut by a core reset"),
+    (re.compile(r"^(write in the first cycle after|pattern written before) a core reset$"), "cut by a core reset"),
 )
 
 # Passes that run with prompt setup credits and clip_ready high
@@ -37,6 +41,28 @@ FREE_PASSES = (
     re.compile(r"^cfg_reset after an (odd|even) number of writes$"),
     re.compile(r"^power-up, (configuration|core) first$"),
     re.compile(r"^arith_\d+$"),
+    re.compile(r"^guard_edges_\d+$"),
+    # The late change's bench: prompt credits and clip_ready high, resets (if any) before the case starts
+    re.compile(r"^standard pattern$"),
+    re.compile(r"^sample \d+ alone, [0-9a-f]{8}$"),
+    re.compile(r"^bit \d+ flipped, [0-9a-f]{8}$"),
+    re.compile(r"^samples against centers, [0-9a-f]{8}$"),
+    re.compile(r"^CULL_CTRL\[4\] clear$"),
+    re.compile(r"^frozen case small after a pattern change$"),
+    re.compile(r"^edges, pixel \(-?\d+, -?\d+\)$"),
+    re.compile(r"^point on a sample, zero area culled$"),
+    re.compile(r"^samples at offsets 0 and 15$"),
+    re.compile(r"^random boxes, [0-9a-f]{8}$"),
+    re.compile(r"^[0-9a-f]{8} to [0-9a-f]{8} at \d+% of the vertices(, with valid gaps)?$"),
+    re.compile(r"^configuration reset at \d+% of the vertices$"),
+    re.compile(r"^CULL_CTRL 00 to 10 at \d+% of the vertices$"),
+    re.compile(r"^(reset value|read back|write decode|address bits and aliases|reads in traffic|power-up value)$"),
+    re.compile(r"^configuration reset after (one|two) SAMPLE_POS writes?$"),
+    re.compile(r"^CULL_CTRL written alone after the configuration reset$"),
+    re.compile(r"^core reset close to a take$"),
+    re.compile(r"^core reset -?\d+ cycles from the acknowledge of [0-9a-f]{8}$"),
+    re.compile(r"^(write|read) waiting through a configuration reset$"),
+    re.compile(r"^write in flight at a configuration reset$"),
 )
 
 
@@ -58,16 +84,32 @@ def read_limits(path):
         raise Unreadable(f"no latency and rate goals in {path}: {error}")
 
 
-def read_run_names(path):
+def read_runs(path):
+    """Each bench run of design.json: its log's name and the tests that it runs, in order.
+
+    A run's plusargs are '+key=value' words; its log is named run.WORDS.log, the words
+    joined by commas without their '+', with a path value cut to its last part."""
     try:
         with open(path) as file:
             plusargs = json.load(file)["bench"]["plusargs"]
     except (OSError, KeyError, json.JSONDecodeError) as error:
         raise Unreadable(f"no bench runs in {path}: {error}")
-    names = [plusarg.lstrip("+") for plusarg in plusargs]
-    if not names:
+    runs = []
+    for entry in plusargs:
+        words = [word.lstrip("+") for word in entry.split()]
+        tests = []
+        parts = []
+        for word in words:
+            key, _, value = word.partition("=")
+            if key == "test":
+                tests = value.split(",")
+            parts.append(f"{key}={os.path.basename(value)}" if "/" in value else word)
+        if not tests:
+            raise Unreadable(f"bench run '{entry}' in {path} names no test")
+        runs.append((f"run.{','.join(parts)}.log", tests))
+    if not runs:
         raise Unreadable(f"no bench runs in {path}")
-    return names
+    return runs
 
 
 def classify(pass_name):
@@ -80,26 +122,32 @@ def classify(pass_name):
     raise Unreadable(f"pass '{pass_name}' is not known to run with or without backpressure")
 
 
-def check_run(path, limit, failures):
-    """Check each kind's latency in every case of one run, and return the run's maxima."""
-    run = RUN_NAME.sub("", os.path.basename(path))
+def check_run(path, tests, limit, failures):
+    """Check each kind's latency in every case of one run, and return each test's maxima."""
     if not os.path.isfile(path):
-        failures.append(f"{run}: log missing")
-        print(f"  ERROR {run}: log missing")
-        return None
+        for run in tests:
+            failures.append(f"{run}: log missing")
+            print(f"  ERROR {run}: log missing")
+        return {run: None for run in tests}
     with open(path, errors="replace") as file:
         lines = file.read().splitlines()
-    maxima = {"setup": None, "clip": None}
-    cases = 0
+    all_maxima = {run: {"setup": None, "clip": None} for run in tests}
+    cases = {run: 0 for run in tests}
     left_out = []
     for line in lines:
         match = CASE_DONE.match(line)
-        if not match and re.search(r": case \S+ done in ", line):
-            failures.append(f"{run}: unparsed case line: {line}")
-            print(f"  ERROR {run}: unparsed case line: {line}")
+        if not match and re.search(r": case .+ done in ", line):
+            failures.append(f"{os.path.basename(path)}: unparsed case line: {line}")
+            print(f"  ERROR {os.path.basename(path)}: unparsed case line: {line}")
         if not match:
             continue
-        cases += 1
+        run = match["run"]
+        if run not in all_maxima:
+            failures.append(f"{run}: case line of a test that the run does not list: {line}")
+            print(f"  ERROR {run}: case line of a test that the run does not list")
+            continue
+        maxima = all_maxima[run]
+        cases[run] += 1
         name = f"{match['case']} ({match['pass']})"
         try:
             reason = classify(match["pass"])
@@ -124,10 +172,11 @@ def check_run(path, limit, failures):
         print(f"  {name}: setup {setup}, clip {clip}, queued clip {match['queued']}")
     for text in left_out:
         print(f"  left out {text}")
-    if cases == 0:
-        failures.append(f"{run}: no case latency line")
-        print(f"  ERROR {run}: no case latency line")
-    return maxima
+    for run, count in cases.items():
+        if count == 0:
+            failures.append(f"{run}: no case latency line")
+            print(f"  ERROR {run}: no case latency line")
+    return all_maxima
 
 
 def check_rate(paths, minimum, failures):
@@ -168,14 +217,14 @@ def main():
     arguments = parser.parse_args()
     try:
         limit, minimum = read_limits(arguments.limits)
-        names = read_run_names(arguments.design)
+        runs = read_runs(arguments.design)
     except Unreadable as error:
         print(f"Bench latency: FAIL, cannot read the input: {error}")
         return 2
 
     # Check every run of the bench, in the order that design.json lists them
     logs = os.path.join(arguments.runs, "bench")
-    progress(f"{len(names)} runs in {os.path.relpath(logs)}, latency at most {limit} cycles without "
+    progress(f"{len(runs)} runs in {os.path.relpath(logs)}, latency at most {limit} cycles without "
              f"backpressure, rate at least {minimum} primitives per cycle")
     progress("clip latency is to a lone request's first beat. Waiting behind the clip port counts as that "
              "port's backpressure (specification, section Latency and throughput), so queued requests are "
@@ -183,12 +232,11 @@ def main():
     failures = []
     maxima = {}
     paths = []
-    for name in names:
-        path = os.path.join(logs, f"run.{name}.log")
+    for log, tests in runs:
+        path = os.path.join(logs, log)
         paths.append(path)
-        name = RUN_NAME.sub("", os.path.basename(path))
-        progress(f"run {name}")
-        maxima[name] = check_run(path, limit, failures)
+        progress(f"run {RUN_NAME.sub('', log)}")
+        maxima.update(check_run(path, tests, limit, failures))
 
     # Recompute the rate of the workload run
     progress("workload rate")
@@ -216,7 +264,7 @@ def main():
     worst = {kind: max(run_maxima[kind] for run_maxima in maxima.values() if run_maxima[kind] is not None)
              for kind in ("setup", "clip")}
     print(f"Bench latency: PASS, setup at most {worst['setup']} and clip at most {worst['clip']} cycles "
-          f"(limit {limit}) in {len(names)} runs, workload rate {rate:.3f} per cycle (at least {minimum})")
+          f"(limit {limit}) in {len(maxima)} tests of {len(runs)} runs, workload rate {rate:.3f} per cycle (at least {minimum})")
     return 0
 
 
