@@ -430,3 +430,43 @@ were made between commits; their RTL is described in the record.
      - 0 (26,396, 3,801, 2,474, 47, 2, 2 and 0 after the passes)
      - 2,540 cells added, 1,307 removed
      - r16_full_route_eco.rst
+   * - E8S
+     - 1dc611a on F8
+     - sign-off command on E8's finished level: SIGNOFF FAIL, 18 groups passed (281 names shared by a net and a cell; 16 pins over the slew limit at FF)
+     - +1.8
+     - 0
+     - +8.7 (FF +1.5)
+     - 0
+     - 0
+     - n/a
+     - r17_eco_signoff.rst
+   * - E9
+     - 926cfdc on F8
+     - late change: round, the flow's route of every signal net (detailed route 1 h 33 min at 12 threads), final stages and GDS
+     - +10.3 (round)
+     - 0
+     - +9.8 (FF +4.6, round)
+     - 0
+     - 0 (27,154, 3,945, 2,553, 118, 2, 1, 1 and 0 after the passes)
+     - 2,525 cells added, 1,307 removed, 7 resized
+     - r17_eco_signoff.rst
+   * - E9S
+     - 926cfdc on F8
+     - sign-off command on E9 with --record: SIGNOFF PASS vpc_eco, 29 groups
+     - +13.6
+     - 0
+     - +8.4 (FF +4.0)
+     - 0
+     - 0
+     - 14,657.2 cells
+     - r17_eco_signoff.rst
+   * - F9
+     - 342238d (926cfdc before its late-change part)
+     - release run, clean ``make signoff``: through global route at 8 threads (883,099 um, as F8), held at its detailed route for E9, stopped at the session's end
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - as F8
+     - r17_eco_signoff.rst
