@@ -193,6 +193,15 @@ Each of the project's own checks has a companion target (``-bad``,
 ``-fault`` or ``-faults``) that runs it on a broken input and passes only
 when the check fails there.
 
+The bench latency check (scripts/check_bench_latency.py) takes the bench's
+runs from a design file, the frozen one or the late change's
+(``BENCH_DESIGN=eco/design.json``, which ``make signoff-eco`` sets): each
+run's log is named from its plusargs, and each test of a run is held to
+the limits by the prefix of its case lines. A pass that applies
+backpressure or a core reset is shown and left out by name, every other
+pass is judged, and a pass of neither list fails the check. The four-state
+reset simulation reads the frozen RTL at both levels.
+
 ``flat-sta`` holds the shift mode with the scan flops' SE pins at 1 rather
 than ``scan_en``: OpenSTA passes no clock edge through a clock gate whose SE
 is held at 1, and would leave every gated register unclocked.

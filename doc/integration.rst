@@ -391,17 +391,24 @@ What the ECO database changes in the layout:
   parasitics and timing views (``make views VIEWS_VARIANT=lanes2_eco``); the
   frozen database's SPEF and timing models do not describe it.
 
-Measured figures (run E8, on the frozen level of run F8; the runs table gives
-each run's commit): the round adds 2,540 cells and removes 1,307, of which
-145 added flops join the scan chains (8 chains of 12,362 flops, against
-12,217 in the frozen database), and replaces 3 inverters by larger ones in
-``u_regs`` and ``u_cfg_cdc``. After its repair the round's own timing is
-the frozen database's: setup +10.3 ps at SS, hold +4.6 ps at FF, with the
-changed nets estimated from placement. Global routing of every net needed
-3.2% more wire than the frozen level (911,020 against 883,099 um) with no
-overflow. The detailed route of every net came out clean in seven passes; the
-finished database's timing, power and IR drop are not measured yet (run E8
-was stopped in its final stages).
+Measured figures (run E9, the round of commit 926cfdc on the frozen level
+of run F8, and its sign-off run E9S; the runs table gives each run's
+commit): the round adds 2,525 cells and removes 1,307, of which 145 added
+flops join the scan chains (8 chains of 12,362 flops, against 12,217 in
+the frozen database), and replaces 7 start cells of ``u_regs`` and
+``u_cfg_cdc`` by larger ones; it buffers four kept nets whose slew came
+near the limit, their drivers unchanged. Global routing of every net needed
+3.2% more wire than the frozen level (911,090 against 883,099 um) with no
+overflow, and the detailed route came out clean in eight passes. E9S gave
+SIGNOFF PASS: setup +13.6 ps at SS (frozen +10.3 ps), hold +4.0 ps at FF
+(frozen +4.6 ps), worst slew 286.6 ps at FF against 320, clock-pin slew
+45.2 ps, IR drop 1.48% on VDD and 2.22% on VSS, and 204.2 mW on the
+workload at TT (frozen 203.8 mW). Slack on paths to and from the register
+files, the IR drop and the power are estimates (below). Hand-off views of
+the ECO database (run V4, ``make views VIEWS_VARIANT=lanes2_eco`` on E9):
+GDS, abstract LEF, netlist, Liberty at SS, TT and FF, each written with its
+own corner, SPEF from E9S's extraction and an SDC for each mode; their check
+passed, 7 of 7.
 
 Figures on the register-file model
 ----------------------------------

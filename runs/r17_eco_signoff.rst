@@ -198,3 +198,35 @@ E9 after E9S (03:32 to 04:08):
   read +86.3 ps and failed.
 - ``make flat-sta``: agrees with E9S in func and shift at SS and FF, within
   0.2 ps. ``make flat-sta-fault``: the emptied parasitics failed.
+
+Views V4 and the picture
+------------------------
+
+``make views VIEWS_VARIANT=lanes2_eco`` on E9 (16 min): GDS, abstract LEF
+(1,047 ports on their pin-order layers), netlist, Liberty at SS, TT and FF,
+each written in a session with its own corner only (``clip_valid`` 470, 348
+and 278 ps after the clock at the smallest load), SPEF from E9S's
+extraction, stand-alone SDC for ``func`` and ``shift``; check 7 of 7, and
+the model with two corners loaded refused. ``make image-final
+IMAGE_VARIANT=lanes2_eco`` drew runs/vpc_eco_final.png: E9's finished
+level by unit, as F8's in runs/vpc_final.png, the new cells inside both
+lanes' fenced regions (pink) and beside the register block in the south-west.
+
+Run F9: the release run, started
+--------------------------------
+
+F9 is ``make signoff NUM_CORES=8 FULL_JOBS=8 SIGNOFF_FLAGS=--record`` from
+a clean clone of 342238d with build/ empty, started at the start of the
+session. Commit 926cfdc was pulled into its checkout before its late-change
+part; it changes only files that the frozen stages do not read
+(flow/lib/eco.tcl, flow/lib/round.tcl, doc/). Stage times at 8 threads,
+beside E8's final stages, E8S, the dry rounds and E9's round and global
+route: synthesis 6 min 02 s, global placement 17 min 39 s, clock tree
+11 min 15 s, global route 14 min 59 s with no overflow and 883,099 um of
+wire, the same as F8. It was held (SIGSTOP) at the start of its detailed
+route from 01:10 so that E9's detailed route and E9S could have the memory,
+and not resumed, since its detailed route (about 2 h at 8 threads) and
+final stages could not end before the session's end; it was stopped. Its
+stages through the clock tree are recorded by content (``restamp.py
+record --upto cts``, run by hand, since ``make finish`` did not end), so a
+``make signoff`` in that build folder would start at global route.

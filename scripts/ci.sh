@@ -27,9 +27,12 @@ verification() {
   step model make --no-print-directory model-test
   step lock signoff lock
   step bench make --no-print-directory bench
+  step latency make --no-print-directory check-latency check-latency-bad BENCH_RUNS="$PWD/build/signoff-runs/bench"
   step mutants make --no-print-directory mutants
   step coverage make --no-print-directory coverage
   step eco-bench make --no-print-directory eco-bench
+  step eco-latency make --no-print-directory check-latency check-latency-bad BENCH_RUNS="$PWD/build/signoff-runs/eco-bench" \
+    BENCH_DESIGN=eco/design.json BENCH_LIMITS=signoff/vpc_eco.limits.toml
   step eco-coverage make --no-print-directory eco-coverage
 }
 
@@ -64,7 +67,7 @@ grep -h "^PASS\|^FAIL\|^N/A" "$LOGS"/floorplan.log 2>/dev/null | sed 's/^/ci: fl
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
-expected=11
+expected=13
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "ci: $missing steps left no verdict"

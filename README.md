@@ -19,6 +19,9 @@ purple in the south-east, each with its fenced small-primitive region (dark
 and light pink) and the region's free padding, output packing red along the
 east pins and beside the register block, clip queue grey; the sixteen SRAMs
 are outlined. It is drawn by scripts/layout_image.py (`make image-final`).
+runs/vpc_eco_final.png is the same picture of run E9, the signed-off late
+change, with its new cells in the lanes' fenced regions and beside the
+register block.
 
 ## Status
 
@@ -31,10 +34,15 @@ F8S, with `--record`, gave SIGNOFF PASS (28 groups) and wrote the same
 runs/signoff.csv, byte for byte, as F7R (runs/r16_full_route_eco.rst).
 `vpc_eco`, the late change that moves the small-primitive test to four
 programmable sample positions, taken as an ECO on the frozen database
-(signoff/vpc_eco.toml), is not signed off yet. There is no release 1.0: the
-release run (`make signoff` of both levels from a clean checkout, then
-`make release`) has not been run. Each figure names its run in runs/runs.rst
-and the commit it was built from.
+(signoff/vpc_eco.toml), is signed off: run E9S gave SIGNOFF PASS vpc_eco
+(29 groups) on run E9, the round of commit 926cfdc on F8's routed level
+followed by the flow's own route of every signal net (runs/r17_eco_signoff.rst).
+There is no release 1.0: the release run F9 (`make signoff` from a clean
+clone of 342238d, with 926cfdc taken in before its late-change part) got
+through the frozen level's clock tree and global route and was held at its
+detailed route so that E9 could route; it was not finished (see Open).
+Each figure names its run in runs/runs.rst and the commit it was built
+from.
 
 **RTL freeze.** The outline is fixed: core 280.80 x 140.40 um, die
 289.44 x 144.72 um, die_area_um2 41,887.8, which the locked limits hold as a
@@ -56,17 +64,13 @@ chains, clock leaves, repair and legalization, clears the wiring of every
 signal net, and the flow's own global route, detailed route, fill and final
 stages route the whole level again, with the global route stage's repair
 left out so that no start cell outside the changed units is resized or
-moved. It costs a full route: 16 min of global and 1 h 56 min of detailed route at 8 threads on
-this machine for the frozen level (F8), and the goal on nets rerouted is
-left out of signoff/vpc_eco.toml since it would bound nothing. A route of
-only the changed nets stays open, with R6's 2 violations as its best
-figure. Run E8, the round on F8 followed by the flow's route, got through the
-round (within the cell goals, no start cell outside the changed units
-removed, replaced or moved), the global route (no overflow, 3.2% more wire
-than F8) and the detailed route, clean after seven passes (26,396, 3,801, 2,474, 47, 2, 2 and 0
-violations; F8: 24,832 to 0 in seven), but its fill, final stages and GDS
-were still running at the stop, so `vpc_eco` has no finished database and
-no sign-off yet.
+moved. It costs a full route: 8 min of global and 1 h 33 min of detailed
+route at 12 threads for E9 (44.1 GB peak), and the goal on nets rerouted is
+left out of signoff/vpc_eco.toml since it would bound nothing. Since every
+kept net is routed again, the round also opens to slew repair the kept nets
+that come within the slew margin of the limit (E8, without it, read 332.4
+ps at FF on one 77-load net against 320). A route of only the changed nets
+stays open, with R6's 2 violations as its best figure.
 
 ### vpc (frozen RTL)
 
@@ -99,53 +103,64 @@ no sign-off yet.
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
 | CI time | about 20 minutes | CI8: 11 passed, 0 failed, 43 min 32 s on a clean clone of 76e6969 with an empty HOME, beside F8's placement and detailed route (the flow to global placement took 41 min of it); the CI of the last landing (078c6be) took 21 min 24 s. CI7: 11 passed, 21 min 55 s on a clean clone of 30a4217 beside F7's sign-off run | CI8, 76e6969; CI7, 30a4217 |
 
-### vpc_eco (late change, on F8's routed level)
+### vpc_eco (late change, run E9 on F8's routed level)
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | not run yet: E8 routed clean, but its final stages were still running at the stop | E8, 1dc611a on F8 |
-| Routing | clean | E8 (detailed route at 14 threads, 1 h 14 min): global route no overflow, 911,020 um (F8: 883,099); violations after each detailed pass 26,396, 3,801, 2,474, 47, 2, 2 and 0; 0 antenna violations; peak 43.4 GB. F8: 24,832, 3,148, 1,772, 43, 3, 3, 0 | E8, 1dc611a on F8 |
-| Die, pins, pin order, SRAM placement | equal to the frozen design | not measured (sign-off `[frozen]` and `make eco-macros` need the finished database) | |
-| Start cells outside the changed units | kept in place and master | E8, the round's count: 108,485 kept, none removed, replaced or moved (2 hold buffers left without loads are kept); the route stages after it ran no repair (left out) and found no antenna violation; the finished database is not yet compared with `[frozen]`. Within the excepted instances: lane 0 and lane 1 `u_smallprim` 392 removed and 911 kept each, `u_regs` 523 removed, 2 replaced, 1,011 kept, `u_cfg_cdc` 1 replaced, 2,191 kept | E8, 1dc611a on F8 |
-| Cells added, removed, resized | at most 3,150, 1,320 and 105 (plan estimate and half again) | E8, the round's count: 2,540 added, 1,307 removed, 3 resized, 145 flops added, 3,900 nets changed; setup +10.3 ps at SS and hold +4.6 ps at FF after the round's repair (placement estimates on the changed nets). E6 (before the sweep kept start cells): 1,312 removed | E8, 1dc611a on F8 |
+| Sign-off, `signoff run signoff/vpc_eco.toml` | SIGNOFF PASS | E9S, with `--record`: SIGNOFF PASS vpc_eco, 29 groups passed (antenna, rebuilt, levels, faults not applicable; record written). E8S, on E8: SIGNOFF FAIL, 18 passed: the netlist reader refused 281 names shared by a net and a cell, and 16 pins at FF were over the slew limit (both mended in 926cfdc) | E9S, 926cfdc on F8; E8S, 1dc611a on F8 |
+| Setup and hold | WNS >= 0, hold >= 0, at SS, TT, FF, both modes | E9S: setup +13.6 ps at SS, +208.3 at TT, +277.3 at FF; hold +8.4, +8.2, +4.0 ps (F8S: setup +10.3 at SS, hold +4.6 at FF) | E9S, 926cfdc on F8 |
+| Slew, load, clock-pin slew, port-register skew | as the frozen design | E9S: worst slew 286.6 ps at FF (limit 320), load 15.1 fF (23.04), clock-pin slew 45.2 ps at TT (60), `clk` port registers within 34.6 ps of the mean at SS (44.4) | E9S, 926cfdc on F8 |
+| IR drop, power (estimates: register files on a typical-only model) | <= 3%; reported | E9S: VDD 1.48%, VSS 2.22%; 204.2 mW at TT on the workload (F8S: 203.8) | E9S, 926cfdc on F8 |
+| Routing, DRC, LVS, equivalence, gate-level simulation | pass | E9S: routing 6 of 6, drc 3 of 3, lvs 7 of 7, equiv 6 of 6 (12,362 registers, 790 outputs), gatesim 24 of 24. E9's detailed route at 12 threads: 27,154, 3,945, 2,553, 118, 2, 1, 1 and 0 violations, 1 h 33 min, peak 44.1 GB; global route no overflow, 911,090 um (F8: 883,099) | E9, E9S, 926cfdc on F8 |
+| Die, pins, pin order, SRAM placement | equal to the frozen design | E9S `[frozen]`: pins, pin order, outline, placement 0 changes; `make eco-macros`: 16 SRAMs with the frozen origin, orientation and status, the mirrored copy caught | E9S, E9, 926cfdc on F8 |
+| Start cells outside the changed units | kept in place and master | E9S `[frozen]` placement: 0 changes outside the excepted instances. E9's round: 108,485 kept, none removed, replaced or moved (2 hold buffers left without loads are kept). Within the excepted instances: lane 0 and lane 1 `u_smallprim` 392 removed and 911 kept each, `u_regs` 523 removed, 3 replaced, 1,010 kept, `u_cfg_cdc` 4 replaced, 2,188 kept | E9, E9S, 926cfdc on F8 |
+| Cells added, removed, resized | at most 3,150, 1,320 and 105 (plan estimate and half again) | E9S goals: 2,525 added, 1,307 removed, 7 resized; the round: 145 flops added, 3,902 nets changed, 4 kept nets near the slew limit buffered. E8: 2,540, 1,307, 3 | E9S, 926cfdc on F8 |
+| SLVT share, latency, four-state reset | <= 25%; <= 28 cycles; outputs known | E9 (`make check-targets` with the late change's bench): SLVT 11.43% of 109,936 logic cells; latency at most 24 cycles in 18 tests, rate 2.000; reset PASS (on the frozen RTL, see Open); every bad copy caught | E9, de0aeba |
 | Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de; CI8, 76e6969 |
 | Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
 | Coverage on the patched design | 90% of lines and branches | EC1 (`make eco-coverage`): 100% of 970 lines and 274 branches, 6 of 6 items, the same three exclusions as the frozen design | EC1, 967db83 |
-| Views | every view builds and passes its check | not run (needs the finished database) | |
+| Scan chains | 7 on `clk`, 1 on `cfg_clk`, none ending on a synchronizer's first stage | E9 (`make scan-shift`): 8 chains, 12,362 flops, 0 of 3,422 bits wrong; the cut and swap copies fail on their chains | E9, 926cfdc on F8 |
+| Port registers against the clock mean | within 30 ps at SS and FF | E9 (`make clock-report`, extracted): `clk` +28.3 ps at SS, +18.8 ps at FF; `cfg_clk` -19.3 and -13.4 ps (F7: +24.2 ps at SS); the delayed copy caught (+86.3 ps) | E9, 926cfdc on F8 |
+| Flat timing against sign-off | agrees | E9 (`make flat-sta`): func and shift at SS and FF within 0.2 ps of E9S | E9, 926cfdc on F8 |
+| Views | every view builds and passes its check | V4 (`make views VIEWS_VARIANT=lanes2_eco`, 16 min): GDS, abstract LEF (1,047 ports on their pin layers), netlist, Liberty at SS, TT and FF each written with its own corner (`clip_valid` 470, 348 and 278 ps after the clock at the smallest load), SPEF from E9S's extraction, SDC for `func` and `shift`; check 7 of 7, the two-corner model refused | V4, de0aeba on E9 |
 
 Closed in this round:
 
-- The rounds on the routed level route every signal net again with the
-  flow's own stages (above); the held-net routing, its `VPC_ROUND_*`
-  settings and `make round-test` are gone, and runs/ keeps their records.
-- The late change's round reports its start cells by excepted instance
-  (removed, replaced, moved, kept, in reports/.../lanes2_eco/eco_frozen_cells.txt)
-  and no longer sweeps start cells outside the changed units.
-- Coverage of the patched design (EC1), in CI as `make eco-coverage`.
-- `make image-final` draws a finished level by unit with the two cull lanes
-  told apart; `make signoff` draws both levels.
-- The late change's level routes clean with the flow's own route (E8:
-  seven passes, 26,396 violations after the first and 0 after the last).
-- A second clean build of the frozen level (F8, commit 078c6be) routed
-  exactly as F7 (24,832, 3,148, 1,772, 43, 3, 3 and 0 violations).
+- `vpc_eco` is signed off (E9S on E9, SIGNOFF PASS, 29 groups), with the
+  SRAM placement check and its bad copy, and the Vt, latency and reset
+  checks of the late change (see the table).
+- The round names every new cell and net apart from the level's names and
+  stops on a shared one (E8's 281 shared names had stopped the sign-off's
+  netlist reader), and opens to slew repair the kept nets near the slew
+  limit, since every net is routed again (commit 926cfdc).
+- The bench latency check reads the late change's bench, whose runs take
+  several tests each, and no longer skips case names with spaces (commit
+  de0aeba).
 
 Open:
 
-- `vpc_eco` is not signed off: E8 routed clean, but its final stages were still running at the stop,
-  so there is no finished database, sign-off, `[frozen]` or SRAM
-  comparison, own checks or views of it; the release run does all of them.
-- Release 1.0 has not been run. On this machine the flow runs about twice
-  as slow as on F7's (F8: placement 19 min, clock tree 15 min, global route
-  16 min, detailed route 1 h 56 min at 8 threads, against 9, 5, 7 and 58
-  min), so `make signoff` of both levels takes longer than one working
-  session; it is started first in the next one.
-- `make eco-vt` (Vt swaps of the same footprint on the late change's routed
-  level, hold included, start cells outside the changed units left alone)
-  has not run.
+- Release 1.0 has not been run to the end. The release run F9 (a clean
+  clone of 342238d, 926cfdc taken in before its late-change part, which
+  the frozen stages do not read) ran synthesis, floorplan, placement
+  (17 min 39 s for global placement), clock tree (11 min 15 s) and global
+  route (14 min 59 s, 883,099 um, the same as F8) at 8 threads, and was
+  held at the start of its detailed route while E9 routed and was judged,
+  then stopped at the end of the session; its stages through the clock tree
+  are recorded by content (scripts/restamp.py), so a later `make signoff` in
+  that build folder starts at global route. On this machine `make signoff`
+  of both levels would take about nine hours at 8 threads, an estimate from
+  the stage times of F8 and E9 (frozen level to sign-off about 3 h 30 min,
+  then its own checks, the late change about 3 h with its sign-off, the
+  views, and `make release`): longer than one working session, and only the
+  flow stages of the frozen level resume across sessions. The next step is
+  to let every step of `make signoff` resume by content.
+- `make eco-vt` has not run: E9S found no setup, hold, slew or load miss.
+- For the late change, the four-state reset simulation reads the frozen
+  RTL (design.json), not the patched sources.
 - Routing only a round's changed nets over the routed level (best: R6, 2
   violations left; DRT-0218 in the held-net tries, cause not found).
 - `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
-  replaces only 2 and 1 of their start cells and removes none in
+  replaces only 3 and 4 of their start cells and removes none in
   `u_cfg_cdc`: the sign-off's clock tree item also counts each added flop
   against `[frozen]`, and the 101 new flops of the crossing have no common
   name pattern to narrow to.
@@ -168,7 +183,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, `signoff lock`, bench, mutants and coverage by the sign-off command, the bench and coverage on the patched sources, and the flow through global placement with the placed-design checks, the floorplan check and its fault run, and `signoff run --early`; prints `N passed, N failed` |
+| `make ci` | The test command: model checks, `signoff lock`, bench, mutants and coverage by the sign-off command, the bench latency check on both benches with its bad copies, the bench and coverage on the patched sources, and the flow through global placement with the placed-design checks, the floorplan check and its fault run, and `signoff run --early`; prints `N passed, N failed` |
 | `make bench` | The ten bench runs, through `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid and placement (`LANES=2` by default) |
 | `make timing`, `make ir`, `make image` | Placed timing at SS, static IR with modelled bumps, the layout picture |
