@@ -230,3 +230,12 @@ final stages could not end before the session's end; it was stopped. Its
 stages through the clock tree are recorded by content (``restamp.py
 record --upto cts``, run by hand, since ``make finish`` did not end), so a
 ``make signoff`` in that build folder would start at global route.
+
+CI9
+---
+
+``.ci/run`` on a clean clone of 0468015 with an empty HOME, the machine
+otherwise idle: 13 passed, 0 failed, 37 min 54 s. The new steps, the bench
+latency check with its bad copies on the frozen bench (11 tests) and on the
+late change's (18 tests of 12 runs), passed in 1 s each; the flow through
+global placement took 35 min of the run.

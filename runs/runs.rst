@@ -470,3 +470,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - as F8
      - r17_eco_signoff.rst
+   * - CI9
+     - 0468015
+     - ``.ci/run`` on a clean clone, idle machine: 13 passed, 37 min 54 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r17_eco_signoff.rst

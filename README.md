@@ -101,7 +101,7 @@ stays open, with R6's 2 violations as its best figure.
 | Coverage | 90% of lines and branches | passed, 6 of 6 items (B2: 100% of lines and branches, three exclusions with reasons) | a5678e5; B2, e667dd7 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | a5678e5 |
 | Pins and layers | signals M1-M7, pins on M4 and M6, west and east, in the committed order | F4: met, 1,047 pins; pin order check on F3's placement 1,047 of 1,047 | F4, 062853f; ddf0e83 |
-| CI time | about 20 minutes | CI8: 11 passed, 0 failed, 43 min 32 s on a clean clone of 76e6969 with an empty HOME, beside F8's placement and detailed route (the flow to global placement took 41 min of it); the CI of the last landing (078c6be) took 21 min 24 s. CI7: 11 passed, 21 min 55 s on a clean clone of 30a4217 beside F7's sign-off run | CI8, 76e6969; CI7, 30a4217 |
+| CI time | about 20 minutes | CI9: 13 passed, 0 failed, 37 min 54 s on a clean clone of 0468015 with an empty HOME, on an idle machine (the flow to global placement took 35 min of it; this machine runs the flow at about half F7's speed), so the target is not met here. CI8: 11 passed, 43 min 32 s beside F8. CI7: 11 passed, 21 min 55 s on the machine before | CI9, 0468015; CI8, 76e6969; CI7, 30a4217 |
 
 ### vpc_eco (late change, run E9 on F8's routed level)
 
@@ -127,8 +127,9 @@ stays open, with R6's 2 violations as its best figure.
 Closed in this round:
 
 - `vpc_eco` is signed off (E9S on E9, SIGNOFF PASS, 29 groups), with the
-  SRAM placement check and its bad copy, and the Vt, latency and reset
-  checks of the late change (see the table).
+  SRAM placement check and its bad copy, the Vt and latency checks, scan
+  shift, clock report, flat timing and the views of the late change's level
+  (see the table).
 - The round names every new cell and net apart from the level's names and
   stops on a shared one (E8's 281 shared names had stopped the sign-off's
   netlist reader), and opens to slew repair the kept nets near the slew
@@ -155,6 +156,8 @@ Open:
   flow stages of the frozen level resume across sessions. The next step is
   to let every step of `make signoff` resume by content.
 - `make eco-vt` has not run: E9S found no setup, hold, slew or load miss.
+- CI takes 38 min on this machine (CI9, idle), against about 20: the flow
+  through global placement alone takes 35 min here.
 - For the late change, the four-state reset simulation reads the frozen
   RTL (design.json), not the patched sources.
 - Routing only a round's changed nets over the routed level (best: R6, 2
