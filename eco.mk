@@ -67,11 +67,20 @@ ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF
   VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco-round eco eco-layout eco-vt eco-dry eco-signoff eco-macros eco-macros-bad
+.PHONY: eco-synth eco-synth-do eco-round eco eco-layout eco-route eco-final eco-final-do eco-vt eco-dry eco-signoff eco-signoff-do eco-macros eco-macros-bad
 
-# Synthesize the patched RTL with the frozen flow's synthesis
+# Synthesize the patched RTL with the frozen flow's synthesis (kept where its inputs
+# are unchanged: scripts/step_key.py, in signoff.mk)
+# (the same project files as the frozen synthesis in scripts/restamp.py, and the RTL patch)
+ECO_SYNTH_IN = eco/rtl.patch eco/design.json design.json rtl constraints flow/vpc/config.mk flow/lib/synth_keep.tcl Makefile eco.mk
 eco-synth: eco-sources
-	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/logs/asap7/vpc/$(ECO_VARIANT) $(ECO_OBJECTS) $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)
+	@$(call keyed,$(STAMPS)/eco-synth,$(ECO_SYNTH_IN),'$(ECO_VARIANT)',$(ECO_RESULTS)/1_2_yosys.v,eco-synth-do)
+
+# Only the synthesis files are taken away: the later steps are kept or made again by
+# the content of their own inputs, the new netlist among them.
+eco-synth-do:
+	rm -rf $(ECO_RESULTS)/1_* $(ECO_RESULTS)/clock_period.txt $(ECO_RESULTS)/mem.json \
+	  $(BUILD_DIR)/logs/asap7/vpc/$(ECO_VARIANT)/1_* $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/synth_*
 	$(ECO_ORFS) synth VERILOG_FILES="$(ECO_VERILOG)"
 
 # List the units' cells in both netlists, prove which cones keep their function,
@@ -95,17 +104,42 @@ eco-round:
 # left out (SKIP_INCREMENTAL_REPAIR): the round's own repair closes timing, and that
 # repair would resize and move start cells that [frozen] keeps. The platform's
 # layers carry no antenna rules, so the route stages' antenna repair adds nothing.
+# Each of the three steps (round, route, final stages and GDS) is kept where the
+# content of its inputs is unchanged, so that a stopped make goes on from the step
+# that changed. Detailed routing runs at ECO_ROUTE_CORES threads, pinned: E9, whose
+# route this reproduces, took 1 h 33 min at 12 threads with a peak of 44.1 GB, so
+# nothing else may run beside it on a machine of 48 GB.
+ECO_ROUTE_CORES ?= 12
 ECO_ROUTE_ORFS = $(ECO_ORFS) SKIP_INCREMENTAL_REPAIR=1
+# The flow's configuration and hooks that the round and the route stages read
+ECO_FLOW_IN = flow/vpc constraints Makefile eco.mk $(addprefix flow/lib/,eco.tcl eco_netlist.tcl eco_cones.tcl round.tcl \
+  dont_touch.tcl region_members.tcl padding.tcl)
+ECO_KEEP_IN = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_START_SPEF) $(ECO_FROZEN_NETLIST) $(ECO_RESULTS)/1_2_yosys.v $(ECO_FLOW_IN)
+ECO_KEEP_TEXT = 'units $(ECO_UNITS)' 'margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)' 'cores $(NUM_CORES)'
 eco: eco-synth
 	$(MAKE) --no-print-directory eco-layout
 
 # From the patched synthesis on, for a restart after eco-synth
 eco-layout:
-	$(MAKE) --no-print-directory eco-round ECO_DRY=0
-	$(ECO_ROUTE_ORFS) do-route
+	@$(call keyed,$(STAMPS)/eco-round,$(ECO_KEEP_IN),$(ECO_KEEP_TEXT),$(ECO_RESULTS)/4_cts.odb $(ECO_OBJECTS)/eco_frozen_kept.txt,eco-round ECO_DRY=0)
+	@$(call keyed,$(STAMPS)/eco-route,$(ECO_RESULTS)/4_cts.odb $(ECO_RESULTS)/4_cts.sdc $(ECO_FLOW_IN),\
+	  'cores $(NUM_CORES) $(ECO_ROUTE_CORES)',$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc,eco-route)
+	$(MAKE) --no-print-directory eco-final
+	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt
+
+# Global route at NUM_CORES threads, detailed route at ECO_ROUTE_CORES
+eco-route:
+	$(ECO_ROUTE_ORFS) do-5_1_grt
+	$(ECO_ROUTE_ORFS) NUM_CORES=$(ECO_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final netlist, SPEF and GDS, from the routed database
+eco-final:
+	@$(call keyed,$(STAMPS)/eco-final,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_FLOW_IN),'cores $(NUM_CORES)',\
+	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds,eco-final-do)
+
+eco-final-do:
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
-	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt
 
 # Vt swaps of the same footprint on the late change's routed level, in place, against
 # the parasitics of its sign-off run, for the misses that the route leaves: setup,
@@ -118,8 +152,7 @@ eco-vt:
 	VPC_REPAIR_ODB=$(ECO_RESULTS)/5_route_before_vt.odb VPC_REPAIR_SPEF_DIR=$(abspath $(ECO_VT_SPEF_DIR)) \
 	  VPC_VT_KEEP=$(ECO_OBJECTS)/eco_frozen_kept.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/vt_round.tcl RUN_LOG_NAME_STEM=eco_vt
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory eco-final
 
 # The same round stopped before routing, with its edit counts and a database for inspection
 eco-dry: eco-synth
@@ -130,6 +163,12 @@ eco-dry: eco-synth
 ECO_OUT = $(SIGNOFF_OUT)/eco
 
 eco-signoff:
+	@$(call keyed,$(ECO_OUT).key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
+	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'flags $(SIGNOFF_FLAGS)' 'jobs $(ECO_SIGNOFF_JOBS)',\
+	  $(ECO_OUT)/report.json,eco-signoff-do)
+
+eco-signoff-do:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(ECO_RESULTS)/6_final.odb > $(ECO_OUT).odb.sha256
 	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) $(SIGNOFF_FLAGS) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_OUT)
 

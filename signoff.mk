@@ -12,7 +12,26 @@ FINAL_ODB = $(JUDGED_RESULTS)/6_final.odb
 JUDGED_CHAINS = $(firstword $(wildcard $(BUILD_DIR)/reports/asap7/vpc/$(JUDGED_VARIANT)/scan_chains.txt) $(REPORTS)/scan_chains.txt)
 OWN_DIR = $(CURDIR)/build/own
 
-.PHONY: signoff signoff-frozen signoff-eco release vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
+# Keys of the long steps by content (scripts/step_key.py), so that a make signoff
+# stopped part way, or run again in a new checkout over the same build folder, goes
+# on from the first step whose inputs changed. $(call keyed,STAMP,INPUTS,TEXTS,
+# OUTPUTS,TARGET) makes TARGET and then records the key, unless STAMP holds the key
+# of the same inputs and texts and every output is there. A step that fails records
+# nothing, so it runs again.
+STEP_KEY = python3 scripts/step_key.py
+STAMPS = $(CURDIR)/build/stamps
+keyed = if $(STEP_KEY) check $(1) --in $(2) --text $(3) --out $(4); then :; \
+  else rm -f $(1); $(MAKE) --no-print-directory $(5) && $(STEP_KEY) record $(1) --in $(2) --text $(3); fi
+# The command's version, asked once and only where a key needs it
+SIGNOFF_VERSION = $(eval SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -1))$(SIGNOFF_VERSION)
+# What every sign-off run reads besides the layout: sources, bench, constraints and
+# configuration. runs/signoff.csv is left out: --record writes it, and the record
+# check compares the run with the copy that the run itself wrote.
+SIGNOFF_IN = design.json rtl tb model tests constraints doc/specification.rst signoff flow/vpc/config.mk
+# What the own checks read besides the layout and the sign-off run
+OWN_IN = design.json rtl tb model tests constraints signoff flow scripts eco Makefile $(wildcard *.mk)
+
+.PHONY: signoff signoff-frozen signoff-eco release release-frozen release-eco signoff-run-do own-checks-do eco-own-checks eco-own-checks-do vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
   clock-report clock-report-fault flat-sta flat-sta-fault image-routed image-final repair repair-dry repair-signoff
 
 # Both levels from their sources: the frozen level to GDS and its sign-off, the
@@ -69,18 +88,39 @@ signoff-eco:
 	  $(MAKE) --no-print-directory eco-signoff; \
 	fi; \
 	grep -q '"verdict": "PASS"' $(ECO_OUT)/report.json || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: FAILED in$$failed"; exit 1; fi; \
+	echo "make signoff-eco: every step passed"
+
+# The own checks that judge the late change's routed database
+eco-own-checks:
+	@$(call keyed,$(STAMPS)/own-checks-$(ECO_VARIANT),$(OWN_IN) $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_final.spef $(ECO_OUT)/report.json,'$(ECO_VARIANT) $(ECO_OUT)',,eco-own-checks-do)
+
+eco-own-checks-do:
+	failed=""; \
 	for step in eco-macros eco-macros-bad \
 	  "check-targets VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT) $(ECO_BENCH_TARGETS)" \
 	  "check-targets-bad VT_ODB=$(ECO_RESULTS)/6_final.odb BENCH_RUNS=$(ECO_OUT) $(ECO_BENCH_TARGETS)" \
 	  scan-shift scan-shift-fault clock-report clock-report-fault flat-sta flat-sta-fault; do \
 	  $(MAKE) --no-print-directory $$step JUDGED_VARIANT=$(ECO_VARIANT) JUDGED_OUT=$(ECO_OUT) || failed="$$failed [$$step]"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-eco: FAILED in$$failed"; exit 1; fi; \
-	echo "make signoff-eco: every step passed"
+	if [ -n "$$failed" ]; then echo "own checks of the late change: FAILED in$$failed"; exit 1; fi; \
+	echo "own checks of the late change: every script passed, and each failed on its bad input"
 
 # The release bars on both levels, once nothing is pending, with the figures recorded
 release:
+	@$(call keyed,$(SIGNOFF_OUT)/release.key,$(SIGNOFF_IN) $(RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/6_final.odb \
+	  $(FROZEN_RESULTS)/6_final.gds,'vpc $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',\
+	  $(SIGNOFF_OUT)/release/report.json,release-frozen)
+	@$(call keyed,$(SIGNOFF_OUT)/release_eco.key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
+	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',$(SIGNOFF_OUT)/release_eco/report.json,release-eco)
+
+release-frozen:
 	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
+
+release-eco:
 	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes
@@ -90,11 +130,20 @@ release:
 SIGNOFF_FLAGS ?=
 
 signoff-run:
+	@$(call keyed,$(FULL_OUT).key,$(SIGNOFF_IN) $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds,\
+	  'vpc $(FLOW_VARIANT)' '$(SIGNOFF_VERSION)' 'flags $(SIGNOFF_FLAGS)' 'jobs $(FULL_JOBS)',$(FULL_OUT)/report.json,signoff-run-do)
+
+signoff-run-do:
 	mkdir -p $(SIGNOFF_OUT) && sha256sum $(RESULTS)/6_final.odb > $(FULL_OUT).odb.sha256
 	signoff run signoff/vpc.toml $(SIGNOFF_FLAGS) -j $(FULL_JOBS) --out $(FULL_OUT)
 
 # The project's own scripts, for the targets that the command does not judge
 own-checks:
+	@$(call keyed,$(STAMPS)/own-checks-$(JUDGED_VARIANT),$(OWN_IN) $(FINAL_ODB) $(JUDGED_RESULTS)/6_final.spef \
+	  $(JUDGED_CHAINS) $(JUDGED_OUT)/report.json,'$(JUDGED_VARIANT) $(JUDGED_OUT)',,\
+	  own-checks-do JUDGED_VARIANT=$(JUDGED_VARIANT) JUDGED_OUT=$(JUDGED_OUT))
+
+own-checks-do:
 	failed=""; \
 	for step in "check-floorplan CHECK_CHAINS=required" check-floorplan-faults \
 	  "check-targets VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(JUDGED_OUT)" "check-targets-bad VT_ODB=$(FINAL_ODB) BENCH_RUNS=$(JUDGED_OUT)" \

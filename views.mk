@@ -15,10 +15,18 @@ VIEWS_SESSION = VPC_VIEWS_DIR=$(VIEWS_DIR) VPC_VIEWS_STAGE=$(VIEWS_STAGE) \
   $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(VIEWS_VARIANT),$(ORFS)) \
   run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl LOG_DIR=$(VIEWS_DIR)/logs
 
-.PHONY: views views-gds views-abstract views-parasitics views-sdc views-liberty views-check views-fault
+.PHONY: views views-do views-gds views-abstract views-parasitics views-sdc views-liberty views-check views-fault
 
-# Build every view afresh, then check them and see a timing model with two corners refused
+# Build every view afresh, then check them and see a timing model with two corners
+# refused; kept where the database, the sign-off run and the scripts are unchanged
+# (scripts/step_key.py, in signoff.mk)
+VIEWS_IN = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb $(wildcard $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.spef) \
+  $(wildcard $(VIEWS_SIGNOFF_RUN)/report.json) flow/lib/views.tcl flow/vpc constraints scripts/check_views.py views.mk Makefile
 views:
+	@$(call keyed,$(STAMPS)/views-$(VIEWS_VARIANT),$(VIEWS_IN),'$(VIEWS_STAGE) $(VIEWS_CORNERS) $(VIEWS_MODES)',\
+	  $(VIEWS_DIR)/views.txt,views-do VIEWS_VARIANT=$(VIEWS_VARIANT) VIEWS_STAGE=$(VIEWS_STAGE))
+
+views-do:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	echo "database: $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb" > $(VIEWS_DIR)/views.txt

@@ -46,6 +46,24 @@ Step                   What it does
                        when signoff/pending is empty
 =====================  ======================================================
 
+A release run takes longer than one working session on this machine, so every
+long step of ``make signoff`` is kept by content as the flow stages are: the
+late change's synthesis, its round, its route and its final stages, each
+sign-off run, each level's own checks, the views of each level and both
+release runs (scripts/step_key.py, called through ``keyed`` in signoff.mk).
+A step's key is a hash of the files and folders that it reads (the databases
+it starts from among them) and of its settings (thread counts, margins, the
+sign-off command's version and flags). After the step has passed, its key goes
+to a stamp in build/stamps, or beside the sign-off run's folder; a later
+``make signoff`` that finds the same key and every output of the step keeps
+the step and says so (``step key: NAME: kept``), and one that finds a changed
+input, a missing output or no stamp runs the step again. A step that fails
+records nothing. Keys follow content, not dates or the checkout's folder, so
+a new checkout over the same build folder goes on where the last one stopped.
+The short steps (the flow's routed timing reports, the feed-point check and
+the pictures) run every time. The repair round and the Vt round of the frozen
+level are not keyed: they run only where a sign-off run asks for them.
+
 Small-primitive regions
 -----------------------
 

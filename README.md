@@ -211,7 +211,9 @@ read_slang, OpenROAD, Verilator, Icarus Verilog for the reset and scan
 simulations, KLayout for the pictures, and Python 3 with
 numpy and pytest. `.ci/run` installs pytest. Results go under build/, which
 can be a link to a cache folder; each flow stage is redone when the content
-of its inputs changes (scripts/restamp.py).
+of its inputs changes (scripts/restamp.py), and so is each long step of
+`make signoff` (scripts/step_key.py), so that a stopped run goes on from the
+first step whose inputs changed.
 
 | Folder | Contents |
 |---|---|
