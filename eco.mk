@@ -67,7 +67,7 @@ ECO_ENV = VPC_ECO_ODB=$(ECO_START_ODB) VPC_ECO_SDC=$(ECO_START_SDC) VPC_ECO_SPEF
   VPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VPC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_SIGNOFF_JOBS ?= 8
 
-.PHONY: eco-synth eco-synth-do eco-round eco eco-layout eco-route eco-final eco-final-do eco-vt eco-dry eco-signoff eco-signoff-do eco-macros eco-macros-bad
+.PHONY: eco-synth eco-synth-do eco-round eco eco-layout eco-patched eco-routed eco-route eco-final eco-final-do eco-vt eco-dry eco-signoff eco-signoff-do eco-macros eco-macros-bad
 
 # Synthesize the patched RTL with the frozen flow's synthesis (kept where its inputs
 # are unchanged: scripts/step_key.py, in signoff.mk)
@@ -121,11 +121,19 @@ eco: eco-synth
 
 # From the patched synthesis on, for a restart after eco-synth
 eco-layout:
-	@$(call keyed,$(STAMPS)/eco-round,$(ECO_KEEP_IN),$(ECO_KEEP_TEXT),$(ECO_RESULTS)/4_cts.odb $(ECO_OBJECTS)/eco_frozen_kept.txt,eco-round ECO_DRY=0)
-	@$(call keyed,$(STAMPS)/eco-route,$(ECO_RESULTS)/4_cts.odb $(ECO_RESULTS)/4_cts.sdc $(ECO_FLOW_IN),\
-	  'cores $(NUM_CORES) $(ECO_ROUTE_CORES)',$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc,eco-route)
+	$(MAKE) --no-print-directory eco-patched
+	$(MAKE) --no-print-directory eco-routed
 	$(MAKE) --no-print-directory eco-final
 	cat $(BUILD_DIR)/reports/asap7/vpc/$(ECO_VARIANT)/eco_counts.txt
+
+# The round, kept where the start level, both netlists and the scripts are unchanged
+eco-patched:
+	@$(call keyed,$(STAMPS)/eco-round,$(ECO_KEEP_IN),$(ECO_KEEP_TEXT),$(ECO_RESULTS)/4_cts.odb $(ECO_OBJECTS)/eco_frozen_kept.txt,eco-round ECO_DRY=0)
+
+# The route, kept where the round's database is unchanged
+eco-routed:
+	@$(call keyed,$(STAMPS)/eco-route,$(ECO_RESULTS)/4_cts.odb $(ECO_RESULTS)/4_cts.sdc $(ECO_FLOW_IN),\
+	  'cores $(NUM_CORES) $(ECO_ROUTE_CORES)',$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc,eco-route)
 
 # Global route at NUM_CORES threads, detailed route at ECO_ROUTE_CORES
 eco-route:
