@@ -79,14 +79,18 @@ check-latency-bad:
 
 # Four-state reset simulation
 
-RESET_DIR = $(TARGET_DIR)/reset
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RESET_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) tb/reset_x_tb.sv
+# The RTL of BENCH_DESIGN: the frozen sources, or for the late change the patched
+# copies in build/eco/src, with the reset bench and models from the same tree (the
+# folder of the design's bench). Each design builds in a folder of its own.
+RESET_DIR = $(TARGET_DIR)/reset$(if $(filter-out design.json,$(BENCH_DESIGN)),_$(notdir $(patsubst %/,%,$(dir $(BENCH_DESIGN)))))
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+RESET_TB = $(shell python3 -c 'import json, os; print(os.path.dirname(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"][0]))')
+RESET_SOURCES = $(RTL_FILES) $(sort $(wildcard $(RESET_TB)/models/*.sv)) $(RESET_TB)/reset_x_tb.sv
 
 # Icarus notes every always_comb that reads part of a vector. Count those notes and show any other message.
-$(RESET_DIR)/reset_x.vvp: $(RESET_SOURCES) design.json
+$(RESET_DIR)/reset_x.vvp: $(RESET_SOURCES) $(BENCH_DESIGN)
 	mkdir -p $(RESET_DIR)
-	@echo "Reset X: compiling $(words $(RESET_SOURCES)) files with $$(iverilog -V 2>&1 | head -1)"
+	@echo "Reset X: compiling $(words $(RESET_SOURCES)) files of $(BENCH_DESIGN) with $$(iverilog -V 2>&1 | head -1)"
 	@iverilog -g2012 -o $@ -s reset_x_tb $(RESET_SOURCES) > $(RESET_DIR)/compile.log 2>&1 || \
 	  { cat $(RESET_DIR)/compile.log; echo "Reset X: FAIL, Icarus cannot compile the sources"; exit 1; }
 	@grep -v 'sorry: constant selects in always_\* processes' $(RESET_DIR)/compile.log || true

@@ -218,7 +218,9 @@ run's log is named from its plusargs, and each test of a run is held to
 the limits by the prefix of its case lines. A pass that applies
 backpressure or a core reset is shown and left out by name, every other
 pass is judged, and a pass of neither list fails the check. The four-state
-reset simulation reads the frozen RTL at both levels.
+reset simulation reads the RTL of the same design file: for the late change
+the patched copies in build/eco/src, with the reset bench and register-file
+models from that tree, built in build/targets/reset_eco.
 
 ``flat-sta`` holds the shift mode with the scan flops' SE pins at 1 rather
 than ``scan_en``: OpenSTA passes no clock edge through a clock gate whose SE

@@ -115,7 +115,7 @@ stays open, with R6's 2 violations as its best figure.
 | Die, pins, pin order, SRAM placement | equal to the frozen design | E9S `[frozen]`: pins, pin order, outline, placement 0 changes; `make eco-macros`: 16 SRAMs with the frozen origin, orientation and status, the mirrored copy caught | E9S, E9, 926cfdc on F8 |
 | Start cells outside the changed units | kept in place and master | E9S `[frozen]` placement: 0 changes outside the excepted instances. E9's round: 108,485 kept, none removed, replaced or moved (2 hold buffers left without loads are kept). Within the excepted instances: lane 0 and lane 1 `u_smallprim` 392 removed and 911 kept each, `u_regs` 523 removed, 3 replaced, 1,010 kept, `u_cfg_cdc` 4 replaced, 2,188 kept | E9, E9S, 926cfdc on F8 |
 | Cells added, removed, resized | at most 3,150, 1,320 and 105 (plan estimate and half again) | E9S goals: 2,525 added, 1,307 removed, 7 resized; the round: 145 flops added, 3,902 nets changed, 4 kept nets near the slew limit buffered. E8: 2,540, 1,307, 3 | E9S, 926cfdc on F8 |
-| SLVT share, latency, four-state reset | <= 25%; <= 28 cycles; outputs known | E9 (`make check-targets` with the late change's bench): SLVT 11.43% of 109,936 logic cells; latency at most 24 cycles in 18 tests, rate 2.000; reset PASS (on the frozen RTL, see Open); every bad copy caught | E9, de0aeba |
+| SLVT share, latency, four-state reset | <= 25%; <= 28 cycles; outputs known | E9 (`make check-targets` with the late change's bench): SLVT 11.43% of 109,936 logic cells; latency at most 24 cycles in 18 tests, rate 2.000; reset PASS on the frozen RTL, which the check then read; every bad copy caught. Since the reset simulation reads the patched RTL (build/eco/src) for the late change: PASS, 6 control outputs known and both ready outputs high after reset, both bad copies caught (skipped core and configuration resets) | E9, de0aeba; reset on the patched RTL, this commit |
 | Bench on the patched design | every run passes | lock, design, bench: 16 of 16 items, 12 runs | `make eco-bench`, c59d5de; CI8, 76e6969 |
 | Mutants on the patched design | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | c59d5de |
 | Coverage on the patched design | 90% of lines and branches | EC1 (`make eco-coverage`): 100% of 970 lines and 274 branches, 6 of 6 items, the same three exclusions as the frozen design | EC1, 967db83 |
@@ -158,8 +158,6 @@ Open:
 - `make eco-vt` has not run: E9S found no setup, hold, slew or load miss.
 - CI takes 38 min on this machine (CI9, idle), against about 20: the flow
   through global placement alone takes 35 min here.
-- For the late change, the four-state reset simulation reads the frozen
-  RTL (design.json), not the patched sources.
 - Routing only a round's changed nets over the routed level (best: R6, 2
   violations left; DRT-0218 in the held-net tries, cause not found).
 - `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
