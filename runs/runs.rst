@@ -480,3 +480,33 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r17_eco_signoff.rst
+   * - F10
+     - cc26dac (F9's build; 6423e43 from GDS on)
+     - release run, ``make finish NUM_CORES=8`` from global route (stages to the clock tree kept from F9 by content): detailed route 2 h 13 min, the same violations pass by pass, wire and vias as F8
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (24,832, 3,148, 1,772, 43, 3, 3 and 0 after the passes)
+     - as F8
+     - r18_release.rst
+   * - F10S
+     - 6423e43 on F10
+     - sign-off command on F10 with --record (``make signoff-run``, keyed): SIGNOFF PASS vpc, 28 groups, runs/signoff.csv unchanged
+     - +10.3
+     - 0
+     - +9.8 (FF +4.6)
+     - 0
+     - 0
+     - 14,466.8 cells
+     - r18_release.rst
+   * - CI10
+     - 6423e43
+     - the verification half of ``make ci`` (model, lock, bench, latency, mutants, coverage, eco-bench, eco-latency, eco-coverage) on a clean clone with an empty HOME, beside F10S: all passed, 8 min; the flow half not run (its inputs unchanged since CI9)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r18_release.rst

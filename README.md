@@ -37,10 +37,14 @@ programmable sample positions, taken as an ECO on the frozen database
 (signoff/vpc_eco.toml), is signed off: run E9S gave SIGNOFF PASS vpc_eco
 (29 groups) on run E9, the round of commit 926cfdc on F8's routed level
 followed by the flow's own route of every signal net (runs/r17_eco_signoff.rst).
-There is no release 1.0: the release run F9 (`make signoff` from a clean
-clone of 342238d, with 926cfdc taken in before its late-change part) got
-through the frozen level's clock tree and global route and was held at its
-detailed route so that E9 could route; it was not finished (see Open).
+There is no release 1.0 yet. The release run F10 goes on over more than one
+session, since every long step of `make signoff` is now kept by content
+(scripts/step_key.py): in the build folder that the release run F9 began
+empty, it routed the frozen level to GDS exactly as F8 (the same router
+violations pass by pass, the same wire and vias), and its sign-off run F10S
+gave SIGNOFF PASS vpc (28 groups) and wrote runs/signoff.csv unchanged
+(runs/r18_release.rst). Its late-change part, views and release runs are
+open (see Open).
 Each figure names its run in runs/runs.rst and the commit it was built
 from.
 
@@ -140,21 +144,15 @@ Closed in this round:
 
 Open:
 
-- Release 1.0 has not been run to the end. The release run F9 (a clean
-  clone of 342238d, 926cfdc taken in before its late-change part, which
-  the frozen stages do not read) ran synthesis, floorplan, placement
-  (17 min 39 s for global placement), clock tree (11 min 15 s) and global
-  route (14 min 59 s, 883,099 um, the same as F8) at 8 threads, and was
-  held at the start of its detailed route while E9 routed and was judged,
-  then stopped at the end of the session; its stages through the clock tree
-  are recorded by content (scripts/restamp.py), so a later `make signoff` in
-  that build folder starts at global route. On this machine `make signoff`
-  of both levels would take about nine hours at 8 threads, an estimate from
-  the stage times of F8 and E9 (frozen level to sign-off about 3 h 30 min,
-  then its own checks, the late change about 3 h with its sign-off, the
-  views, and `make release`): longer than one working session, and only the
-  flow stages of the frozen level resume across sessions. The next step is
-  to let every step of `make signoff` resume by content.
+- Release 1.0 has not been run to the end. The release run F10 (the clean
+  clone in which F9 began `make signoff NUM_CORES=8` with build/ empty, at
+  cc26dac and then 6423e43) has the frozen level at GDS and signed off
+  (F10S) and the late change's synthesis and round made (the same edit
+  counts as E9); the late change's route, final stages and sign-off, both
+  levels' own checks and views, and `make release` are the steps still to
+  run, each kept by content once it passes, so that a later `make signoff`
+  over the same build folder runs only those. On this machine the whole run
+  takes about nine hours at 8 threads, longer than one session.
 - `make eco-vt` has not run: E9S found no setup, hold, slew or load miss.
 - CI takes 38 min on this machine (CI9, idle), against about 20: the flow
   through global placement alone takes 35 min here.
