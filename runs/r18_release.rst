@@ -133,4 +133,86 @@ counts equal E9's line for line: 2,525 cells added, 1,307 removed, 7 resized,
 0 moved, 3,902 nets changed, 145 flops added, 170 chain links, 8 clock leaf
 buffers, 7 cells swept. Both keys were recorded.
 
-FILL: route, final stages, E10S, own checks, views
+``make eco-routed`` alone (1 h 40 min 56 s, peak 43.3 GB): global route at 8
+threads 8 min 37 s, no overflow; detailed route at 12 threads 1 h 31 min 32 s,
+peak 42.3 GB, clean after eight passes with E9's violations pass by pass
+(27,154, 3,945, 2,553, 118, 2, 1, 1 and 0) and E9's 729,689 um of detailed
+wire. Its key was recorded.
+
+``make eco-final`` (fill, final report, SPEF and GDS), 10 min 33 s at a
+4.3 GB peak, beside the frozen level's own checks; its key was recorded.
+
+The frozen level's own checks
+-----------------------------
+
+``make own-checks`` (the step of ``make signoff-frozen``) on F10 against
+F10S, 29 min 5 s, peak 1.9 GB: every script passed, and each failed on its
+bad input. Its key was recorded. ``make power-sources-check`` was not run
+on its own: ``make signoff`` runs it, unkeyed.
+
+==========================  ================================================================
+Check                       F10
+==========================  ================================================================
+check-floorplan             every item passed (utilization 45.68% at floorplan, core and
+                            die 2.000, 16 SRAMs fixed and oriented, pins west 305 and east
+                            742 on M4 and M6 in pin order, 8 chains hold 12,217 scan flops);
+                            every bad copy caught
+check-targets               SLVT 11.36% of 108,718 logic cells; bench latency at most 24
+                            cycles in 11 tests of 11 runs, rate 2.000; four-state reset
+                            PASS; every bad copy caught
+scan-shift                  8 chains, 12,217 flops, 0 of 3,263 bits wrong (352 s); the cut
+                            and the swapped chain failed (139 and 389 bits wrong)
+clock-report                port registers of clk within +24.2 ps of the mean at SS and
+                            +19.1 ps at FF, cfg_clk -18.2 and -13.8 ps (limit 30); the
+                            delayed port register read +86.1 ps and failed
+flat-sta                    agrees with F10S's slack in every mode and corner; the
+                            parasitics without nets failed
+==========================  ================================================================
+
+V5: views of F10
+----------------
+
+``make views`` (keyed), 11 min 40 s beside the late change's final stages:
+GDS, abstract LEF (1,047 ports on their pin-order layers), netlist, Liberty
+at SS, TT and FF each in a session of its own, SPEF from F10S's extraction,
+SDC for ``func`` and ``shift``; the check passed with 0 problems, and the
+timing model asked for with two corners loaded was refused. Its key was
+recorded. ``make image-final`` drew the same picture as F8's, byte for byte
+(runs/vpc_final.png).
+
+E10S: the sign-off command on E10
+---------------------------------
+
+``make eco-signoff`` (the step of ``make signoff-eco``), 30 min 14 s at
+``-j 8``, peak 14.5 GB beside the frozen level's own checks and views:
+**SIGNOFF PASS vpc_eco**, 29 groups passed (antenna, rebuilt, levels and
+faults not applicable; record written). Every figure equals E9S's, and the
+runs/signoff.csv that it wrote is equal, byte for byte, to the committed
+one. Its key was recorded.
+
+======================  ================================================================
+Group                   Figure
+======================  ================================================================
+slack                   setup +13.6 ps at SS, +208.3 ps at TT, +277.3 ps at FF; hold
+                        +8.4, +8.2 and +4.0 ps
+electrical              worst slew 286.6 ps at FF (``g_lane[1].u_lane/_16091_/B``,
+                        limit 320), 0 pins over
+clocks                  clock-pin slew 45.2 ps; port registers within 34.6 ps of the
+                        mean at SS (limit 44.4)
+ir, power               drop 2.22%; 204.2 mW (estimate: typical-only register-file model)
+frozen                  pins, pin order, outline, placement: 0 changes; no except
+                        pattern unused
+goals                   7 of 7: 2,525 cells added (at most 3,150), 1,307 removed (at
+                        most 1,320), 7 resized (at most 105), rate, latency, die area
+======================  ================================================================
+
+What is left of the release run
+-------------------------------
+
+Not run this session: the late change's own checks (``eco-own-checks``,
+about 36 min on E9), its views (about 16 min), its picture, the flow's
+routed timing reports and the feed-point check of the frozen level (short,
+unkeyed), and ``make release`` (both ``signoff run --release`` runs, about
+35 min each). They come from ``make signoff NUM_CORES=8 FULL_JOBS=8
+SIGNOFF_FLAGS=--record`` in the same build folder, which keeps every step
+above by its key; the session stopped before they could finish within it.

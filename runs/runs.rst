@@ -510,3 +510,33 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r18_release.rst
+   * - E10
+     - 6423e43 on F10
+     - release run, late change: ``make eco-synth``, ``eco-patched``, ``eco-routed`` (detailed route 1 h 31 min at 12 threads, E9's violations pass by pass), ``eco-final``, each keyed
+     - +10.3 (round)
+     - 0
+     - +9.8 (FF +4.6, round)
+     - 0
+     - 0 (27,154, 3,945, 2,553, 118, 2, 1, 1 and 0 after the passes)
+     - 2,525 cells added, 1,307 removed, 7 resized
+     - r18_release.rst
+   * - E10S
+     - 6423e43 on E10
+     - sign-off command on E10 with --record (``make eco-signoff``, keyed): SIGNOFF PASS vpc_eco, 29 groups, every figure as E9S, runs/signoff.csv unchanged
+     - +13.6
+     - 0
+     - +8.4 (FF +4.0)
+     - 0
+     - 0
+     - 14,657.2 cells
+     - r18_release.rst
+   * - V5
+     - 6423e43 on F10
+     - ``make views`` (keyed), 11 min 40 s: check 0 problems, two-corner model refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r18_release.rst

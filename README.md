@@ -42,9 +42,13 @@ session, since every long step of `make signoff` is now kept by content
 (scripts/step_key.py): in the build folder that the release run F9 began
 empty, it routed the frozen level to GDS exactly as F8 (the same router
 violations pass by pass, the same wire and vias), and its sign-off run F10S
-gave SIGNOFF PASS vpc (28 groups) and wrote runs/signoff.csv unchanged
-(runs/r18_release.rst). Its late-change part, views and release runs are
-open (see Open).
+gave SIGNOFF PASS vpc (28 groups) and wrote runs/signoff.csv unchanged;
+the frozen level's own checks all passed and caught their bad inputs, and
+its views (V5) passed their check. The late change's round, route and final
+stages on F10 (E10) repeated E9's edit counts and router passes, and E10S
+gave SIGNOFF PASS vpc_eco (29 groups) with every figure of E9S
+(runs/r18_release.rst). The late change's own checks and views and
+`make release` are still to run (see Open).
 Each figure names its run in runs/runs.rst and the commit it was built
 from.
 
@@ -146,12 +150,11 @@ Open:
 
 - Release 1.0 has not been run to the end. The release run F10 (the clean
   clone in which F9 began `make signoff NUM_CORES=8` with build/ empty, at
-  cc26dac and then 6423e43) has the frozen level at GDS and signed off
-  (F10S) and the late change's synthesis and round made (the same edit
-  counts as E9); the late change's route, final stages and sign-off, both
-  levels' own checks and views, and `make release` are the steps still to
-  run, each kept by content once it passes, so that a later `make signoff`
-  over the same build folder runs only those. On this machine the whole run
+  cc26dac and then 6423e43) has both levels at GDS and signed off (F10S,
+  E10S), and the frozen level's own checks and views passed; the late
+  change's own checks, its views and picture, and `make release` are the
+  steps still to run. Every step above is kept by content, so that
+  `make signoff` over the same build folder runs only those. On this machine the whole run
   takes about nine hours at 8 threads, longer than one session.
 - `make eco-vt` has not run: E9S found no setup, hold, slew or load miss.
 - CI takes 38 min on this machine (CI9, idle), against about 20: the flow
