@@ -84,7 +84,7 @@ stays open, with R6's 2 violations as its best figure.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F8S, inside `make signoff-frozen` from a clean clone, with `--record`: SIGNOFF PASS, 28 groups passed, the recorded figures equal to F7R's; its setup and hold slack at every corner, clock-pin slew (46.1 ps), IR drop (2.22%), power (203.8 mW) and wire length (706,063 um) equal F7R's (its slew and load items were not compared). F7R: SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults not applicable; record written). F7S, inside `make signoff`: 28 passed, failed record only (compared with F5's figures). F5S: failed slack and electrical | F8S, 078c6be; F7R, F7S, 30a4217 |
+| Sign-off, `signoff run signoff/vpc.toml` | SIGNOFF PASS | F10S (release run, `make signoff-run` keyed, with `--record`): SIGNOFF PASS, 28 groups, every figure and runs/signoff.csv as F8S. F8S, inside `make signoff-frozen` from a clean clone, with `--record`: SIGNOFF PASS, 28 groups passed, the recorded figures equal to F7R's; its setup and hold slack at every corner, clock-pin slew (46.1 ps), IR drop (2.22%), power (203.8 mW) and wire length (706,063 um) equal F7R's (its slew and load items were not compared). F7R: SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults not applicable; record written). F7S, inside `make signoff`: 28 passed, failed record only (compared with F5's figures). F5S: failed slack and electrical | F10S, 6423e43; F8S, 078c6be; F7R, F7S, 30a4217 |
 | Setup, SS, 5% OCV (10% on SRAMs) | WNS >= 0 at sign-off | F7R: +10.3 ps at SS, +205.7 ps at TT, +273.2 ps at FF; shift +619.7 ps at SS. F5S: -14.5 ps | F7R, 30a4217; F5S, f049b4f |
 | Hold, SS and FF, both modes | >= 0 | F7R: SS +9.8 ps, TT +7.9 ps, FF +4.6 ps (func and shift) | F7R, 30a4217 |
 | Hold buffers | as few as the tree allows | F7: 7,125 (6,809 after the tree, 316 at global route); F5: 6,961; F2: 11,707 | F7, 30a4217; F5, f049b4f; F2, 980ea9b |
