@@ -31,7 +31,7 @@ SIGNOFF_IN = design.json rtl tb model tests constraints doc/specification.rst si
 # What the own checks read besides the layout and the sign-off run
 OWN_IN = design.json rtl tb model tests constraints signoff flow scripts eco Makefile $(wildcard *.mk)
 
-.PHONY: signoff signoff-frozen signoff-eco release release-frozen release-eco signoff-run-do own-checks-do eco-own-checks eco-own-checks-do vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
+.PHONY: signoff signoff-frozen signoff-eco release release-frozen release-eco release-frozen-do release-eco-do signoff-run-do own-checks-do eco-own-checks eco-own-checks-do vt-round vt-signoff signoff-run own-checks power-sources power-sources-check final-timing \
   clock-report clock-report-fault flat-sta flat-sta-fault image-routed image-final repair repair-dry repair-signoff
 
 # Both levels from their sources: the frozen level to GDS and its sign-off, the
@@ -108,19 +108,24 @@ eco-own-checks-do:
 	if [ -n "$$failed" ]; then echo "own checks of the late change: FAILED in$$failed"; exit 1; fi; \
 	echo "own checks of the late change: every script passed, and each failed on its bad input"
 
-# The release bars on both levels, once nothing is pending, with the figures recorded
-release:
-	@$(call keyed,$(SIGNOFF_OUT)/release.key,$(SIGNOFF_IN) $(RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/6_final.odb \
-	  $(FROZEN_RESULTS)/6_final.gds,'vpc $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',\
-	  $(SIGNOFF_OUT)/release/report.json,release-frozen)
-	@$(call keyed,$(SIGNOFF_OUT)/release_eco.key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v \
-	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
-	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',$(SIGNOFF_OUT)/release_eco/report.json,release-eco)
+# The release bars on both levels, once nothing is pending, with the figures recorded.
+# The two runs are separate targets, each kept by its key, so that they can run apart.
+release: release-frozen release-eco
 
 release-frozen:
-	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
+	@$(call keyed,$(SIGNOFF_OUT)/release.key,$(SIGNOFF_IN) $(RESULTS)/1_2_yosys.v $(FROZEN_RESULTS)/6_final.odb \
+	  $(FROZEN_RESULTS)/6_final.gds,'vpc $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',\
+	  $(SIGNOFF_OUT)/release/report.json,release-frozen-do)
 
 release-eco:
+	@$(call keyed,$(SIGNOFF_OUT)/release_eco.key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v \
+	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
+	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',$(SIGNOFF_OUT)/release_eco/report.json,release-eco-do)
+
+release-frozen-do:
+	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
+
+release-eco-do:
 	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes

@@ -33,6 +33,23 @@ def files_of(path):
         yield path
 
 
+def gds_without_dates(data):
+    """A GDSII stream with the dates of its BGNLIB and BGNSTR records set to zero"""
+    out = bytearray(data)
+    pos, size = 0, len(data)
+    while pos + 4 <= size:
+        length = (data[pos] << 8) | data[pos + 1]
+        kind = data[pos + 2]
+        if length < 4 or pos + length > size:
+            raise ValueError(f"unreadable GDSII record at byte {pos}")
+        if kind in (0x01, 0x05):  # BGNLIB, BGNSTR: two dates of six 2-byte fields
+            out[pos + 4:pos + length] = bytes(length - 4)
+        if kind == 0x04:  # ENDLIB
+            return bytes(out)
+        pos += length
+    raise ValueError("GDSII stream without ENDLIB")
+
+
 def key_of(inputs, texts):
     """Hash of each input's name and content, then of each text; None names a missing input."""
     digest = hashlib.sha256()
@@ -43,9 +60,12 @@ def key_of(inputs, texts):
         for item in files_of(path):
             # Names count from the checkout, so that a new checkout in another folder keeps the key
             digest.update(os.path.relpath(item.absolute(), Path.cwd()).encode() + b"\0")
-            with open(item, "rb") as handle:
-                while chunk := handle.read(1 << 22):
-                    digest.update(chunk)
+            if item.suffix == ".gds":
+                digest.update(gds_without_dates(item.read_bytes()))
+            else:
+                with open(item, "rb") as handle:
+                    while chunk := handle.read(1 << 22):
+                        digest.update(chunk)
             digest.update(b"\0")
     for text in texts:
         digest.update(b"text\0" + text.encode() + b"\0")
@@ -60,8 +80,12 @@ def main():
     parser.add_argument("--text", nargs="*", default=[])
     parser.add_argument("--out", nargs="*", default=[])
     args = parser.parse_args()
-    key, missing = key_of(args.inputs, args.text)
     name = args.stamp.name
+    try:
+        key, missing = key_of(args.inputs, args.text)
+    except ValueError as error:
+        print(f"step key: {name}: runs, no key: {error}")
+        return 1
     if args.action == "record":
         if key is None:
             print(f"step key: {name}: input {missing} is missing, no key recorded")
