@@ -108,8 +108,10 @@ eco-own-checks-do:
 	if [ -n "$$failed" ]; then echo "own checks of the late change: FAILED in$$failed"; exit 1; fi; \
 	echo "own checks of the late change: every script passed, and each failed on its bad input"
 
-# The release bars on both levels, once nothing is pending, with the figures recorded.
-# The two runs are separate targets, each kept by its key, so that they can run apart.
+# The release bars on both levels, once nothing is pending. A release run compares its
+# figures with runs/signoff.csv, which the sign-off runs wrote with --record (the command
+# refuses --release and --record together). The two runs are separate targets, each kept
+# by its key, so that they can run apart.
 release: release-frozen release-eco
 
 release-frozen:
@@ -123,10 +125,10 @@ release-eco:
 	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',$(SIGNOFF_OUT)/release_eco/report.json,release-eco-do)
 
 release-frozen-do:
-	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
+	signoff run signoff/vpc.toml -D variant=$(FROZEN_VARIANT) --release -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release
 
 release-eco-do:
-	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release --record -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
+	signoff run signoff/vpc_eco.toml -D frozen=$(FROZEN_VARIANT) --release -j $(FULL_JOBS) --out $(SIGNOFF_OUT)/release_eco
 
 # The sign-off command on the routed, filled and streamed level, both modes
 # Each run's database is recorded by content beside its folder, for the views.

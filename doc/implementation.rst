@@ -42,8 +42,9 @@ Step                   What it does
                        variant, the SRAM placement check and the own checks
                        that judge a routed database
 ``views``              The hand-off views of both levels
-``release``            ``signoff run --release --record`` on both levels, only
-                       when signoff/pending is empty
+``release``            ``signoff run --release`` on both levels, only when
+                       signoff/pending is empty; it compares the figures with
+                       runs/signoff.csv, which the sign-off runs recorded
 =====================  ======================================================
 
 A release run takes longer than one working session on this machine, so every
@@ -60,6 +61,10 @@ the step and says so (``step key: NAME: kept``), and one that finds a changed
 input, a missing output or no stamp runs the step again. A step that fails
 records nothing. Keys follow content, not dates or the checkout's folder, so
 a new checkout over the same build folder goes on where the last one stopped.
+A GDS stream holds the dates on which it and each of its cells were written,
+and the flow streams the level again at every ``make finish``, so a key
+reads a .gds file with those dates set to zero: the same layout streamed
+again keeps the key, and a change to anything else in the stream breaks it.
 The short steps (the flow's routed timing reports, the feed-point check and
 the pictures) run every time. The repair round and the Vt round of the frozen
 level are not keyed: they run only where a sign-off run asks for them.

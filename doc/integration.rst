@@ -14,9 +14,10 @@ carry only power straps that join the chip's.
 The ports and registers are specified in the interface document
 (Blackfish-VPC interface). These notes give what the chip around the block
 must provide and what the block assumes of it. Every measured figure names
-its run in the runs table and the commit the run was built from. The block
-is not signed off yet. Run F1R ended SIGNOFF FAIL and run F2 has only a
-partial sign-off (F2P), so measured figures can still move.
+its run in the runs table and the commit the run was built from. Both
+databases are released: the frozen one (run F10, signed off under the
+release bars by run RF1) and the late change's ECO database (run E10, by
+run RE1), and the figures below are theirs unless a row names another run.
 
 Clocks
 ------

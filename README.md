@@ -200,7 +200,7 @@ Open:
 | `make eco-sources`, `make eco-bench`, `make eco-coverage` | The late change's sources: eco/ patches applied to a copy of the frozen sources in build/eco/src, and the sign-off command's lock, design and bench, and its coverage, on them (in CI) |
 | `make eco`, `make eco-dry`, `make eco-signoff` | The late change as a round on the frozen routed database into the variant `lanes2_eco` (patched synthesis, proof of the unchanged cones, edits, placement in the regions, chains, clock leaves, repair; then the flow's own route of every signal net, fill and GDS), the same round stopped before writing the level, with its edit counts, and `signoff run signoff/vpc_eco.toml` |
 | `make eco-macros`, `make eco-macros-bad` | The sixteen SRAMs of the late change's database against the frozen one (origin, orientation, status), and a copy with one SRAM mirrored that must fail |
-| `make release` | `signoff run --release --record` on both levels |
+| `make release` | `signoff run --release` on both levels, which compares their figures with runs/signoff.csv as the sign-off runs recorded it |
 | `make sizing` | Synthesis and cell counts by unit at one, two and three lanes |
 | `make cases` | Rewrites tests/cases/ from the reference model |
 
