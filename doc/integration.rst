@@ -40,27 +40,34 @@ both, shift    10 ns (100 MHz)      The chip's scan shift clock on both pins,   
 The port budgets below count from the mean arrival of each clock at the
 block's registers, so you balance the chip's tree against that mean, not
 against the clock pin. The block's port registers are to lie within 30 ps
-of that mean. The block's clock arrivals so far:
+of that mean. The clock arrivals of the released frozen database, from
+``make clock-report`` on its extracted parasitics (run O11, f0a1e77 on
+F10), and the late change's from its sign-off run:
 
 ==================================================  ==========================  ========================
 Figure                                              Value                       Run, commit
 ==================================================  ==========================  ========================
-``clk`` at its registers, SS, extracted             298.6 to 377.7 ps           F2, 980ea9b
-                                                    (skew 79.1 ps)
-``clk`` at its registers, FF, extracted             182.1 to 241.4 ps           F1, e647773
-``clk`` mean, SS, placement parasitics              369.1 ps                    F2 tree database, 980ea9b
-``cfg_clk`` mean and skew, SS, placement            144.6 ps, 34.6 ps           F2 tree database, 980ea9b
-parasitics
-``clk`` port registers from the mean, SS,           -43.7 ps, over the 30 ps    F2, 980ea9b
-extracted                                           limit
-``clk`` port registers from the mean, SS and FF,    +24.8 and +16.2 ps          F2T on F2's placement,
-placement parasitics (estimate)                                                 980ea9b
+``clk`` at its registers, SS                        310.8 to 395.5 ps, mean     O11, f0a1e77 on F10
+                                                    357.3 ps (skew 84.7 ps)
+``clk`` at its registers, FF                        183.5 to 250.7 ps, mean     O11, f0a1e77 on F10
+                                                    219.4 ps (skew 67.2 ps)
+``cfg_clk`` at its registers, SS                    118.0 to 142.0 ps, mean     O11, f0a1e77 on F10
+                                                    136.3 ps
+``cfg_clk`` at its registers, FF                    68.6 to 87.6 ps, mean       O11, f0a1e77 on F10
+                                                    82.4 ps
+``clk`` mean at TT                                  269.2 ps                    F11S, 53f767f on F10
+``clk`` port registers from the mean, SS and FF     +24.2 and +19.1 ps (945     O11, f0a1e77 on F10
+                                                    port registers)
+``cfg_clk`` port registers from the mean, SS, FF    -18.2 and -13.8 ps (82)     O11, f0a1e77 on F10
+``clk`` mean, ECO database, SS, TT and FF           358.2, 269.8 and 219.8 ps   E11S, 53f767f on E10
+``clk`` port registers from the mean, ECO           +28.3 and +18.8 ps          OE11, f0a1e77 on E10
+database, SS and FF
 ==================================================  ==========================  ========================
 
-Run F2 was built before the tree stage balanced the port registers against
-the mean (flow/lib/port_balance.tcl). Run F2T tried that stage on F2's
-placement, but no routed run has been built with it yet, so the 30 ps is
-not yet shown on extracted parasitics.
+The tree stage balances the port registers against the mean
+(flow/lib/port_balance.tcl); ``make clock-report`` fails where one lies more
+than 30 ps from it, and it caught a copy with one port register's clock
+delayed (+86.1 ps).
 
 Resets
 ------
@@ -202,46 +209,54 @@ Sign-off computes the drop at the typical corner, whose supply is 0.7 V,
 while ``make ir`` on the placed design uses the same bumps at SS against
 0.63 V.
 
-=====================================  ===============  ===============  ============
+=====================================  ===============  ===============  ====================
 Figure                                 VDD              VSS              Run, commit
-=====================================  ===============  ===============  ============
-Sign-off, workload activity, TT        1.48% of 0.7 V   2.22% of 0.7 V   F1R, e511569
-(estimate)                             (10.4 mV)        (15.6 mV)
+=====================================  ===============  ===============  ====================
+Sign-off, workload activity, TT,       1.48% of 0.7 V   2.22% of 0.7 V   F11S, 53f767f on F10
+frozen database (estimate)             (10.3 mV)        (15.5 mV)
+Sign-off, workload activity, TT,       1.48% of 0.7 V   2.22% of 0.7 V   E11S, 53f767f on E10
+ECO database (estimate)                (10.3 mV)        (15.6 mV)
 ``make ir``, placed, default           1.76% of 0.63 V  2.43% of 0.63 V  P5, 9abfe28
 activity (estimate)
-=====================================  ===============  ===============  ============
+=====================================  ===============  ===============  ====================
 
-F1R's worst drop, 15.6 mV, is also within the 18.9 mV budget. Run F2's
-partial sign-off left out power and IR. Run F3 tried single-cut stacks from
-the rails to the M5 straps, and ``make ir`` on its placement read about a
-third more drop with them (VDD 5.10% against 3.78%, VSS 4.75% against 3.59%
-of 0.63 V, estimates), so the grid keeps its three-cut stacks.
+The worst drop of either database, 15.6 mV on VSS beside the index queue's
+register file, is within the 18.9 mV budget. Run F3 tried single-cut stacks
+from the rails to the M5 straps, and ``make ir`` on its placement read about
+a third more drop with them (VDD 5.10% against 3.78%, VSS 4.75% against
+3.59% of 0.63 V, estimates), so the grid keeps its three-cut stacks.
 
 Power
 -----
 
-Run F1R (e511569) gave 205.48 mW for one block with the testbench's
-sustained workload, a regular mesh at two primitives a cycle with ``clk`` at
-888 ps, at the typical corner that sign-off uses for power. The figure is an
-estimate. The sixteen register files have a typical-only model, and they
-enter at the 4 mW each that the limits set. Eight copies come to about
-1.64 W by this estimate. No later run has measured power.
+With the testbench's sustained workload, a regular mesh at two primitives a
+cycle with ``clk`` at 888 ps, at the typical corner that sign-off uses for
+power, one block draws 203.8 mW (frozen database, run F11S, 53f767f) or
+204.2 mW (ECO database, run E11S, 53f767f). The figures are estimates: the register files have a typical-only
+model, and they enter at the 4 mW each that the limits set. Eight copies
+come to about 1.63 W by this estimate.
 
 Scan
 ----
 
 Every flop is a scan flop, and the clock gates open when ``scan_en`` is 1,
 so every register shifts. Each chain holds the flops of one clock, so no
-lockup latch is needed. All scan ports are on the west edge. Runs F1
-(e667dd7) and F2 (980ea9b) stitched the chains below.
+lockup latch is needed. All scan ports are on the west edge. The chains of
+the two released databases (runs F10 and E10, from their scan_chains.txt):
 
-=======  ============  ==========================  ==============================
-Chain    Clock         Flops, F1 and F2            Ports
-=======  ============  ==========================  ==============================
-0 to 6   ``clk``       1,677 or 1,678 each         ``scan_in[6:0]``,
-                                                   ``scan_out[6:0]``
-7        ``cfg_clk``   465                         ``scan_in[7]``, ``scan_out[7]``
-=======  ============  ==========================  ==============================
+=======  ============  ====================  ====================  ===============================
+Chain    Clock         Flops, frozen (F10)   Flops, ECO (E10)      Ports
+=======  ============  ====================  ====================  ===============================
+0        ``clk``       1,677                 1,677                 ``scan_in[0]``, ``scan_out[0]``
+1        ``clk``       1,677                 1,677                 ``scan_in[1]``, ``scan_out[1]``
+2        ``clk``       1,679                 1,685                 ``scan_in[2]``, ``scan_out[2]``
+3        ``clk``       1,677                 1,677                 ``scan_in[3]``, ``scan_out[3]``
+4        ``clk``       1,678                 1,682                 ``scan_in[4]``, ``scan_out[4]``
+5        ``clk``       1,678                 1,717                 ``scan_in[5]``, ``scan_out[5]``
+6        ``clk``       1,679                 1,711                 ``scan_in[6]``, ``scan_out[6]``
+7        ``cfg_clk``   472                   536                   ``scan_in[7]``, ``scan_out[7]``
+all                    12,217                12,362
+=======  ============  ====================  ====================  ===============================
 
 In shift mode you hold ``scan_en`` at 1 and clock both pins at 10 ns. The
 block is timed in two modes only, functional and shift, with no separate
@@ -250,8 +265,9 @@ inverts, and a bit leaves a chain of odd length inverted. The tree stage
 orders each chain again leaf by leaf, so the order follows each build's tree
 while every chain keeps its flops. Take the chains from the scan_chains.txt
 that the build writes in its reports folder. The shift simulation (``make
-scan-shift``) passed on the final netlist of run F1 (e647773) and on the
-netlist of run F2T (980ea9b). It holds both resets low for its first cycles
+scan-shift``) passed on the final netlists of both released databases (runs
+O11 and OE11, f0a1e77): every chain, every flop in its listed place, 0 of
+3,263 and 0 of 3,422 bits wrong at ``scan_out``. It holds both resets low for its first cycles
 and checks the bits shifted in meanwhile at ``scan_out`` as well, so a reset
 does not disturb shifting.
 
@@ -352,10 +368,9 @@ Item                            Frozen database          ECO database
 ``CULL_CTRL[4]``                Culls a setup-bound      Culls a setup-bound primitive whose
                                 primitive whose box      box holds none of the four
                                 holds no pixel center    positions
-Chains 1 and 4 (planned)        1,677 flops each         1,683 flops each
-Chain 5 (planned)               1,678 flops              1,715 flops
-Chain 6 (planned)               1,678 flops              1,710 flops
-Chain 7 (planned)               465 flops                529 flops
+Scan chains (runs F10, E10)     12,217 flops             12,362 flops: 6, 4, 39, 32 and 64
+                                                         more in chains 2, 4, 5, 6 and 7
+                                                         (section Scan)
 ==============================  =======================  ===================================
 
 The outline, the pins and their order, the SRAM placement, the port
@@ -392,24 +407,25 @@ What the ECO database changes in the layout:
   parasitics and timing views (``make views VIEWS_VARIANT=lanes2_eco``); the
   frozen database's SPEF and timing models do not describe it.
 
-Measured figures (run E9, the round of commit 926cfdc on the frozen level
-of run F8, and its sign-off run E9S; the runs table gives each run's
+Measured figures of the released ECO database (run E10, the round of
+commit 6423e43 on the frozen level of run F10, its sign-off runs E11S and
+RE1, its views V6 and its own checks OE11; the runs table gives each run's
 commit): the round adds 2,525 cells and removes 1,307, of which 145 added
-flops join the scan chains (8 chains of 12,362 flops, against 12,217 in
-the frozen database), and replaces 7 start cells of ``u_regs`` and
+flops join the scan chains, and replaces 7 start cells of ``u_regs`` and
 ``u_cfg_cdc`` by larger ones; it buffers four kept nets whose slew came
-near the limit, their drivers unchanged. Global routing of every net needed
-3.2% more wire than the frozen level (911,090 against 883,099 um) with no
-overflow, and the detailed route came out clean in eight passes. E9S gave
-SIGNOFF PASS: setup +13.6 ps at SS (frozen +10.3 ps), hold +4.0 ps at FF
-(frozen +4.6 ps), worst slew 286.6 ps at FF against 320, clock-pin slew
-45.2 ps, IR drop 1.48% on VDD and 2.22% on VSS, and 204.2 mW on the
-workload at TT (frozen 203.8 mW). Slack on paths to and from the register
-files, the IR drop and the power are estimates (below). Hand-off views of
-the ECO database (run V4, ``make views VIEWS_VARIANT=lanes2_eco`` on E9):
-GDS, abstract LEF, netlist, Liberty at SS, TT and FF, each written with its
-own corner, SPEF from E9S's extraction and an SDC for each mode; their check
-passed, 7 of 7.
+near the limit, their drivers unchanged. The detailed route of every net
+came out clean in eight passes with 729,689 um of wire, 3.3% more than the
+frozen database's 706,062 um. E11S gave SIGNOFF PASS: setup +13.6 ps at SS
+(frozen +10.3 ps), hold +4.0 ps at FF (frozen +4.6 ps), worst slew 286.6 ps
+at FF against 320, clock-pin slew 45.2 ps, IR drop 1.48% on VDD and 2.22%
+on VSS, and 204.2 mW on the workload at TT (frozen 203.8 mW). Slack on
+paths to and from the register files, the IR drop and the power are
+estimates (below). Hand-off views of the ECO database (run V8, ``make views
+VIEWS_VARIANT=lanes2_eco`` on E10): GDS, abstract LEF, netlist, Liberty at
+SS, TT and FF, each written in a session of its own, SPEF from the
+extraction of its sign-off run E12S and an SDC for each mode, in build/views/lanes2_eco; their check
+passed with 0 problems. The frozen database's views (run V7) are in
+build/views/lanes2.
 
 Figures on the register-file model
 ----------------------------------
@@ -421,8 +437,8 @@ limits set. Every figure that depends on them is an estimate:
 - Setup and hold slack at every corner, on paths to and from the register
   files.
 - The register files' clock lead over the core registers.
-- Power (205.48 mW in run F1R) and static IR drop (run F1R, and ``make ir``
-  on run P5).
+- Power (203.8 and 204.2 mW in runs F11S and E11S) and static IR drop
+  (the same runs, and ``make ir`` on run P5).
 
 The port budgets, the pin order, the outline, the chain lengths and the
 cycle counts of run B2 do not depend on them.

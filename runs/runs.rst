@@ -540,3 +540,103 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r18_release.rst
+   * - F11S
+     - 53f767f on F10
+     - sign-off command on F10 with --record (``make signoff-run``, keyed, alone after a first start beside E11S ran out of memory): SIGNOFF PASS vpc, 28 groups, every figure as F10S, runs/signoff.csv unchanged
+     - +10.3
+     - 0
+     - +9.8 (FF +4.6)
+     - 0
+     - 0
+     - 14,466.8 cells
+     - r19_release_end.rst
+   * - E11S
+     - 53f767f on E10
+     - sign-off command on E10 with --record (``make eco-signoff``, keyed): SIGNOFF PASS vpc_eco, 29 groups, every figure as E10S, runs/signoff.csv unchanged
+     - +13.6
+     - 0
+     - +8.4 (FF +4.0)
+     - 0
+     - 0
+     - 14,657.2 cells
+     - r19_release_end.rst
+   * - V6
+     - 53f767f on E10
+     - ``make views VIEWS_VARIANT=lanes2_eco`` (keyed), 15 min 19 s: check 0 problems, two-corner model refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_end.rst
+   * - V7
+     - 53f767f on F10
+     - ``make views`` (keyed), 15 min 5 s: check 0 problems, two-corner model refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_end.rst
+   * - O11
+     - f0a1e77 on F10
+     - the frozen level's own checks (``make signoff-frozen``, keyed), 44 min 48 s with the routed timing reports and the feed-point check: every script passed and each failed on its bad input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_end.rst
+   * - RF1
+     - f0a1e77 on F10
+     - ``make release-frozen`` (``signoff run --release``, keyed), 34 min 8 s: SIGNOFF PASS vpc, 29 groups, every recorded figure as F11S
+     - +10.3
+     - 0
+     - +9.8 (FF +4.6)
+     - 0
+     - 0
+     - 14,466.8 cells
+     - r19_release_end.rst
+   * - RE1
+     - f0a1e77 on E10
+     - ``make release-eco`` (``signoff run --release``, keyed), 42 min 32 s: SIGNOFF PASS vpc_eco, 30 groups, every recorded figure as E11S
+     - +13.6
+     - 0
+     - +8.4 (FF +4.0)
+     - 0
+     - 0
+     - 14,657.2 cells
+     - r19_release_end.rst
+   * - E12S
+     - f0a1e77 on E10
+     - sign-off command on E10 with --record, inside the last ``make signoff`` (RK1), alone, 33 min 25 s: SIGNOFF PASS vpc_eco, 29 groups, every figure as E11S, runs/signoff.csv unchanged (its key had changed with the copy of doc/ in build/eco/src)
+     - +13.6
+     - 0
+     - +8.4 (FF +4.0)
+     - 0
+     - 0
+     - 14,657.2 cells
+     - r19_release_end.rst
+   * - V8
+     - f0a1e77 on E10
+     - ``make views VIEWS_VARIANT=lanes2_eco`` (keyed) after E12S, beside OE11, 15 min 52 s: check 0 problems, two-corner model refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_end.rst
+   * - OE11
+     - f0a1e77 on E10
+     - the late change's own checks (``make eco-own-checks``, keyed) inside RK1, after E12S: every script passed and each failed on its bad input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_end.rst
