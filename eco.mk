@@ -4,6 +4,10 @@ SIGNOFF_OUT ?= build/signoff-runs
 SIGNOFF_JOBS ?= 6
 
 ECO_SRC = build/eco/src
+# What the sign-off command and the own checks read of the patched copy: the design
+# file, RTL, bench, model, cases and the patched specification. The other patched
+# documents are read by neither, so the late change's keys leave them out.
+ECO_SRC_READ = $(addprefix $(ECO_SRC)/,design.json rtl tb model tests doc/specification.rst)
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/doc.patch eco/tb_base.patch $(wildcard eco/tb.patch)
 
 .PHONY: eco-sources eco-bench eco-coverage
@@ -171,7 +175,7 @@ eco-dry: eco-synth
 ECO_OUT = $(SIGNOFF_OUT)/eco
 
 eco-signoff:
-	@$(call keyed,$(ECO_OUT).key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.odb \
+	@$(call keyed,$(ECO_OUT).key,$(SIGNOFF_IN) eco $(ECO_SRC_READ) $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
 	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'flags $(SIGNOFF_FLAGS)' 'jobs $(ECO_SIGNOFF_JOBS)',\
 	  $(ECO_OUT)/report.json,eco-signoff-do)

@@ -120,7 +120,7 @@ release-frozen:
 	  $(SIGNOFF_OUT)/release/report.json,release-frozen-do)
 
 release-eco:
-	@$(call keyed,$(SIGNOFF_OUT)/release_eco.key,$(SIGNOFF_IN) eco $(ECO_SRC) $(ECO_RESULTS)/1_2_yosys.v \
+	@$(call keyed,$(SIGNOFF_OUT)/release_eco.key,$(SIGNOFF_IN) eco $(ECO_SRC_READ) $(ECO_RESULTS)/1_2_yosys.v \
 	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(FROZEN_RESULTS)/6_final.odb,\
 	  'vpc_eco $(FROZEN_VARIANT)' '$(SIGNOFF_VERSION)' 'jobs $(FULL_JOBS)',$(SIGNOFF_OUT)/release_eco/report.json,release-eco-do)
 

@@ -332,14 +332,77 @@ interface, section Register port).
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Datapath register groups (vertex queue read side, transform stages, each
-lane's stages, the output) are behind ``vpc_clock_gate`` cells enabled by
-their stage valid. The ICG test enable is ``scan_en``. Every flop is
-scanned. The design is synthesized to ``DFFHQN`` flops, which the flow swaps
-for ``SDFH`` scan flops, and the chains are stitched by location after global
-placement, one set for each clock, so no lockup latch is needed. Chains 0 to 6
-are on ``clk`` and chain 7 on ``cfg_clk``. No chain ends on a synchronizer's
-first stage.
+Every register group that holds its value on idle cycles is clocked through a
+``vpc_clock_gate`` cell, one ICG, whose test enable is ``scan_en``, so every
+gate is open in scan shift. Each enable is a register output or a shallow
+decode of register outputs in the cycle before the edge that it passes. The
+ICG latches it while the clock is low, so a glitch on the enable never reaches
+a register. A group with a synchronous reset has ``rst`` in its enable, so a
+reset takes effect with the gate otherwise closed.
+
+==========================  ==========  ==================================================
+Group                       Flops       Gate enable
+==========================  ==========  ==================================================
+Datapath stages (vertex     7,540       Stage valid
+queue read side, transform,
+each lane, output)
+Register-file write port    16 ports    The port's write enable (``wclk``)
+Register-file read port     16 ports    The port's read enable (``rclk``)
+Outcode table               128 x 5     Vertex set for that slot (``set_valid``, ``set_slot``)
+Newest clip request table   128 x 8     Slot named by a clip-bound primitive at issue
+Vertex-queue slot numbers   128 x 7     Push into that entry
+Core shadow copy            181         Take of a register set
+Core status holding         192         First core cycle of a status fetch
+Event counters              5 x 32      The counter's increment, or reset
+==========================  ==========  ==================================================
+
+Each register-file gate sits in its wrapper, between the core clock and one
+clock pin, and is enabled by that port's own enable, so a port is clocked
+exactly in the cycles in which it is read or written. The macro keeps its
+``wen_in`` and ``ren_in`` pins on the same enables, so the ports behave as
+before whether the gate is open or not, in scan shift too. A read port whose
+clock is stopped keeps its last read data, as it does with the clock running
+and the read enable low.
+
+The flow places the two gates of each register file beside its clock pins,
+in place of the second buffer of the clock tap (section Clocking), and sizes
+them for the 25 fF pin. The tap is chosen so that the gated clock reaches the
+pin at the same target as before, 40 ps ahead of the register mean at SS, so
+the macro's input hold is unchanged. The gate's own clock is then earlier by
+its insertion delay, about 30 ps at SS, and the enable path loses that and the
+gate's setup time. Every enable above starts at a register, so it needs under
+half of the 888 ps period at SS, and its hold at the gate is looser than at a
+register, because the gate is clocked ahead of the launching register.
+
+Dynamic power was estimated for the workload run (1,493 cycles) before the
+change. The figures of release 1.0 come from its sign-off run, and the
+register-file clocking from the enable counts of the RTL in that run (vertex
+buffers: 800 writes and 768 reads each; index queue: 765 of each; vertex
+queue and clip queue: none) at 1.345 pJ on each clock-pin edge. A flop left
+clocked costs about 1.5 uW (0.52 fJ on each edge of the scan flop's clock pin
+at TT, and its share of the leaf wiring), and each new ICG about 1.5 uW, of
+which 391 are added to the logic. These are estimates from the typical-only
+register-file model.
+
+============================  ===========  ===========
+Part                          1.0 (mW)     1.1 (mW)
+============================  ===========  ===========
+Register-file clock pins      96.9         41.3
+Register-file limit (4 mW)    64.0         64.0
+Register-file leakage         2.1          2.1
+Logic                         40.2         35.8
+Total                         203.8        143.2
+============================  ===========  ===========
+
+The logic estimate takes 4.6 mW for the 3,093 flops gated, adds 0.6 mW for
+the new gates and removes 0.4 mW of tap buffers and clock-pin load. The
+release goals are 160 mW in total and 36 mW of logic.
+
+Every flop is scanned. The design is synthesized to ``DFFHQN`` flops, which
+the flow swaps for ``SDFH`` scan flops, and the chains are stitched by location
+after global placement, one set for each clock, so no lockup latch is needed.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``cfg_clk``. No chain ends on a
+synchronizer's first stage.
 
 Floorplan
 ---------
@@ -416,7 +479,9 @@ The core tree is built with clock wires estimated on M5 and a strong buffer,
 so that insertion delay stays near 300 ps. The register files' clock pins are
 taken off the macro tree and tapped from the register tree early enough to
 give their inputs the 50 ps of hold they need at every corner without a
-buffer chain on each pin (about 25 ps early at FF, 40 ps at SS). The
+buffer chain on each pin (about 25 ps early at FF, 40 ps at SS). Each
+register file's branch is one buffer at the tap, whose wire runs to the two
+port gates beside the clock pins. The
 registers of each port are balanced to within 30 ps of the mean arrival,
 because the port budgets count from it. ``cfg_clk`` has its own small tree.
 

@@ -6,7 +6,7 @@ on the slew of one output-packing net (129 loads on one buffer, 342 ps at FF
 against 320). This round ran ``make repair`` on F5's routed database, the
 step that ``make signoff`` takes after such a sign-off run. Every run here
 starts from F5 (commit f049b4f) with the parasitics of F5S, from a checkout
-of main (/work/s6 in the build cache; its build folder links F5's results
+of main (a second checkout; its build folder links F5's results
 and F5S's sign-off folder), on eight threads.
 
 The round's edits (R1 to R6, the same in each)

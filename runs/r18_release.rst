@@ -59,7 +59,7 @@ none of its inputs changed since CI9, which passed it.
 F10: the frozen level to GDS
 ----------------------------
 
-The release clone, /work/rel, is the clean clone in which F9 began
+The release clone is the clean clone in which F9 began
 ``make signoff NUM_CORES=8`` at 342238d with build/ empty (runs/r17_eco_signoff.rst),
 brought to cc26dac. No input of a frozen flow stage changed between the two
 commits, so restamp kept synthesis, floorplan, placement and the clock tree

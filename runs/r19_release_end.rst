@@ -3,7 +3,7 @@ Release run F10, second session: release 1.0 (runs F11S, E11S, V6, V7, O11, OE11
 
 This session ends the release run that F9 began with build/ empty and F10
 and E10 carried to both levels' GDS (runs/r18_release.rst). In the same
-build folder and the same clone (/work/rel), the steps still to run ran
+build folder and the same clone (the release clone), the steps still to run ran
 through their make targets with the release's settings (``NUM_CORES=8
 FULL_JOBS=8 SIGNOFF_FLAGS=--record``), in two or three lanes side by side;
 every step that had passed before was kept by its key. The machine is the
