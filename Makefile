@@ -19,7 +19,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place sizing ci-flow timing ir image clean-flow early ci
+.PHONY: synth floorplan place sizing ci-flow timing ir image clean-flow early ci power
 
 include verify.mk
 include checks.mk
@@ -78,3 +78,10 @@ early: place
 # Everything that CI runs, in two parallel groups
 ci:
 	bash scripts/ci.sh
+
+# Power of the finished level on the workload, by the sign-off command's power group
+# alone, as a trial ahead of the whole sign-off run. The command extracts parasitics
+# from the routed wires, so a level before routing cannot be judged so ("extraction
+# found no routed net" on a clock-tree-built database).
+power:
+	signoff run signoff/vpc.toml -D variant=$(FLOW_VARIANT) --only power -j 4 --out $(SIGNOFF_OUT)/power

@@ -185,7 +185,8 @@ clock-report:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_slow CORNERS=slow
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_fast CORNERS=fast
 
-# One port register clocked through four extra buffers must fail the port skew limit
+# One port register clocked through four extra buffers must fail the port skew limit,
+# and one register-file read clock taken past its gate must fail the port-gate check
 clock-report-fault:
 	mkdir -p $(OWN_DIR)
 	VPC_FAULT=1 $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_fault CORNERS=slow > $(OWN_DIR)/clock_fault.log 2>&1; \
@@ -193,6 +194,11 @@ clock-report-fault:
 	  if [ $$status = 0 ] || ! grep -q "^ports clk .* FAIL " $(OWN_DIR)/clock_fault.log; then \
 	    echo "clock report: MISSED, the delayed port register passed"; exit 1; fi; \
 	  echo "clock report: caught the delayed port register"
+	VPC_GATE_FAULT=1 $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_gate_fault CORNERS=slow > $(OWN_DIR)/clock_gate_fault.log 2>&1; \
+	  status=$$?; grep -E "clock_report: fault|register-file clock pins|not behind" $(OWN_DIR)/clock_gate_fault.log; \
+	  if [ $$status = 0 ] || ! grep -q "rclk is not behind a gate enabled by ren_in" $(OWN_DIR)/clock_gate_fault.log; then \
+	    echo "clock report: MISSED, the ungated read clock passed"; exit 1; fi; \
+	  echo "clock report: caught the ungated read clock"
 
 # Flat timing in sta from the sign-off run's netlist and parasitics, held to its slack
 FLAT_DIR = $(OWN_DIR)/flat_sta

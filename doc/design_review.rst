@@ -311,3 +311,80 @@ the ECO's bench patch and are not yet written.
        ``vpc_regs``, and the path from it to the port is unchanged. The plan
        names the endpoint.
      - ECO sign-off setup in ``cfg_clk``.
+
+Release 1.1: clock gating
+-------------------------
+
+The clock-gating plan (the specification's section Clock gating and scan)
+was reviewed from the requirements, the specification, the 1.0 RTL and
+flow scripts, and the Liberty views, by reading and hand calculation, before
+the RTL change was committed. The review found the four faults below, and
+found none in these cases: every enable starts at a register or a shallow
+decode of registers; each gate's enable and the macro's enable pin share a
+source, so no port is accessed with its clock stopped; read data holds as
+the queues expect; every gate is open in scan shift; groups with a reset
+have it in their enable; macro input hold and gate enable hold are kept at
+every corner; the crossings accept a clock gate that follows a
+synchronizer; no gate enable is unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - The late change's level misses the 36 mW logic goal in the plan's
+       own estimate: it adds 0.48 mW of logic in release 1.0 (204.24
+       against 203.76 mW), which takes the 35.8 mW estimate to 36.2 mW. The
+       estimate also leaves out the 32 port gates at their needed size, the
+       counters' active cycles and the register files' signal pins
+       (0.5 mW, missing from the 1.0 column), and credits 0.4 mW for the
+       tap where 0.31 mW is found.
+     - High
+     - The estimate covers both levels and every gate at its size. The
+       ready, held and pending-release bits (384 flops in groups of 16) are
+       gated too, which brings the frozen level to 35.6 mW and the late
+       change to 36.1 mW. The trial layout's power run decides further
+       groups.
+     - Power of the trial layout, both levels' sign-off power groups and
+       the goals in both configurations.
+   * - R31
+     - The 1.0 clock-tap scripts take the macros' clock pins off their nets
+       and drive both pins from one ungated buffer, so the 32 gates drive
+       nothing and the register-file clock power returns to 96.8 mW. The
+       tap rounds also time only ``wclk``.
+     - Medium
+     - The tree step takes the gates' clock pins off the tree instead and
+       hangs them on the tap buffer in place of the second buffer, and the
+       tap rounds aim the mean of both pins. The clock report fails any
+       register-file clock pin that is not behind a gate on its port's
+       enable.
+     - Clock report and its gate fault (a read clock taken past its gate
+       must fail).
+   * - R32
+     - The gate size is not stated. ``ICGx1`` on the 25 fF pin gives
+       142 ps at SS and 187 ps of slew at TT, over the 60 ps clock-pin
+       slew limit. A per-slot gate of eight flops reaches 60 ps at about
+       4 fF of wire.
+     - Low
+     - The flow sizes port gates to ``ICGx8DC`` (35 ps at SS, 27 ps of
+       slew at TT, 87 ps enable setup), and the plan counts its delay,
+       setup and power. The per-slot gates are judged by the clock-pin
+       slew of the trial layout.
+     - Clock-pin slew at TT in sign-off; setup at SS at the gates.
+   * - R33
+     - The late change's clock plan hangs its take delay and lane copy on
+       the CULL_CTRL shadow's leaf, which 1.1 puts behind the shadow's
+       gate, so the delay would shift only on takes and the lane copy
+       would first load at the fifth take. Its patch also no longer
+       applies to the gated shadow.
+     - Low
+     - The plan hangs each new flop on a leaf of its own clock, as the ECO
+       script does, and the patch is renewed with the 32 new shadow bits
+       in the gated shadow group.
+     - The late change's bench (``sample_switch``, ``sample_resets``) and
+       sign-off.

@@ -351,6 +351,10 @@ Register-file read port     16 ports    The port's read enable (``rclk``)
 Outcode table               128 x 5     Vertex set for that slot (``set_valid``, ``set_slot``)
 Newest clip request table   128 x 8     Slot named by a clip-bound primitive at issue
 Vertex-queue slot numbers   128 x 7     Push into that entry
+Ready bits                  8 x 16      A set or clear in the group, or reset
+Held bits                   8 x 16      A request naming a slot of the group, a
+                                        completion, or reset
+Pending-release mask        8 x 16      A mark or choice in the group, or reset
 Core shadow copy            181         Take of a register set
 Core status holding         192         First core cycle of a status fetch
 Event counters              5 x 32      The counter's increment, or reset
@@ -362,41 +366,54 @@ exactly in the cycles in which it is read or written. The macro keeps its
 ``wen_in`` and ``ren_in`` pins on the same enables, so the ports behave as
 before whether the gate is open or not, in scan shift too. A read port whose
 clock is stopped keeps its last read data, as it does with the clock running
-and the read enable low.
+and the read enable low. The clock report checks that every register-file
+clock pin is driven by a gate whose enable comes from the same source as the
+pin's own enable.
 
 The flow places the two gates of each register file beside its clock pins,
 in place of the second buffer of the clock tap (section Clocking), and sizes
-them for the 25 fF pin. The tap is chosen so that the gated clock reaches the
-pin at the same target as before, 40 ps ahead of the register mean at SS, so
-the macro's input hold is unchanged. The gate's own clock is then earlier by
-its insertion delay, about 30 ps at SS, and the enable path loses that and the
-gate's setup time. Every enable above starts at a register, so it needs under
-half of the 888 ps period at SS, and its hold at the gate is looser than at a
-register, because the gate is clocked ahead of the launching register.
+them up to ``ICGx8DC``, because a smaller gate gives over 60 ps of slew on the
+25 fF pin at TT (``ICGx5``: 43 ps with no wire, ``ICGx1``: 187 ps). The tap is
+chosen so that the mean of the two gated clocks reaches the pins at the same
+target as before, 40 ps ahead of the register mean at SS, so the macro's
+input hold is unchanged. The gate's own clock is then earlier by its
+insertion delay, 35 ps at SS, and its enable setup is 87 ps, against 50 ps at
+the macro's enable pin. An enable must therefore arrive by about 680 ps after
+the register mean at SS. Every enable above starts at a register, and its
+hold at the gate is looser than at a register, because the gate is clocked
+ahead of the launching register.
 
 Dynamic power was estimated for the workload run (1,493 cycles) before the
-change. The figures of release 1.0 come from its sign-off run, and the
+change. The figures of release 1.0 come from its sign-off runs, and the
 register-file clocking from the enable counts of the RTL in that run (vertex
 buffers: 800 writes and 768 reads each; index queue: 765 of each; vertex
 queue and clip queue: none) at 1.345 pJ on each clock-pin edge. A flop left
 clocked costs about 1.5 uW (0.52 fJ on each edge of the scan flop's clock pin
-at TT, and its share of the leaf wiring), and each new ICG about 1.5 uW, of
-which 391 are added to the logic. These are estimates from the typical-only
-register-file model.
+at TT, and its share of the leaf wiring), and so does each of the 415 new
+``ICGx1`` gates. Each port gate costs about 5.5 uW. These are estimates from
+the typical-only register-file model.
 
-============================  ===========  ===========
-Part                          1.0 (mW)     1.1 (mW)
-============================  ===========  ===========
+============================  ===========  ===============
+Part                          1.0 (mW)     1.1 estimate
+============================  ===========  ===============
 Register-file clock pins      96.9         41.3
+Register-file signal pins     0.5          0.5
 Register-file limit (4 mW)    64.0         64.0
 Register-file leakage         2.1          2.1
-Logic                         40.2         35.8
-Total                         203.8        143.2
-============================  ===========  ===========
+Logic                         40.2         35.6
+Total                         203.8        143.5
+Logic, late change            40.7         36.1
+============================  ===========  ===============
 
-The logic estimate takes 4.6 mW for the 3,093 flops gated, adds 0.6 mW for
-the new gates and removes 0.4 mW of tap buffers and clock-pin load. The
-release goals are 160 mW in total and 36 mW of logic.
+The logic estimate takes 5.1 mW for the 3,477 flops gated (the counters and
+the ready and pending groups count only their idle cycles), and adds 0.6 mW
+for the new gates, 0.2 mW for the port gates and -0.3 mW for the tap buffers
+and clock-pin load removed. The late change adds 0.5 mW of logic in release
+1.0, and gating its 32 new shadow bits saves 0.05 mW. The release goals are
+160 mW in total and 36 mW of logic on each level, so the late change's level
+has no margin in the estimate. The power of the trial layout decides whether
+more groups are gated: the ``cfg_clk`` holding register and configuration
+registers (about 0.2 mW), and the late change's lane copy of SAMPLE_POS.
 
 Every flop is scanned. The design is synthesized to ``DFFHQN`` flops, which
 the flow swaps for ``SDFH`` scan flops, and the chains are stitched by location
@@ -680,9 +697,10 @@ beside the register block in the south-west of the core, where run F2 left
 about 790 um2 of filler within 20 um of the block's center. All other cells
 keep their places.
 
-The 69 new ``clk`` flops (shadow, delay and lane copy) get five leaf buffers
-beside the register block, hung on the ``clk_regs`` branch that drives the
-CULL_CTRL shadow's leaf, because that leaf already holds 16 sinks, the
+The 69 new ``clk`` flops (shadow, delay and lane copy) are hung on leaves of
+their own clocks beside the register block: the 32 shadow bits on the shadow
+copy's gated clock, the take delay and the lane copy on the free core clock,
+with new leaf buffers where the leaves within reach hold 16 sinks, the
 tree's limit. The 64 new ``cfg_clk`` flops get four leaves of their own. In
 run F2 each test's gated clock has eight leaves of 6 to 17 sinks. The six
 new flops of each test go two to a leaf onto its three leaves with the

@@ -33,7 +33,7 @@ diff -ruN a/rtl/vpc.sv b/rtl/vpc.sv
      .publish          (publish),
      .publish_done     (publish_done),
      .fetch            (fetch),
-@@ -197,6 +201,7 @@
+@@ -198,6 +202,7 @@
      .gb_x             (gb_x),
      .gb_y             (gb_y),
      .cull_ctrl        (cull_ctrl),
@@ -41,7 +41,7 @@ diff -ruN a/rtl/vpc.sv b/rtl/vpc.sv
      .core_status      (core_status)
    );
  
-@@ -325,6 +330,7 @@
+@@ -326,6 +331,7 @@
        .issue_slots     (issue_slots[lane]),
        .issue_tag       (issue_tag[lane]),
        .issue_cull_ctrl (issue_cull_ctrl),
@@ -60,7 +60,7 @@ diff -ruN a/rtl/vpc_cfg_cdc.sv b/rtl/vpc_cfg_cdc.sv
    input  logic         publish,
    output logic         publish_done,
    input  logic         fetch,
-@@ -28,10 +29,11 @@
+@@ -29,10 +30,11 @@
    output logic [31:0]  gb_x,
    output logic [31:0]  gb_y,
    output logic [4:0]   cull_ctrl,
@@ -73,7 +73,7 @@ diff -ruN a/rtl/vpc_cfg_cdc.sv b/rtl/vpc_cfg_cdc.sv
  
    // A configuration reset can drop req or status_req while the core is still
    // acting on it, and the core may then take a copy and raise its ack for a few
-@@ -61,6 +63,8 @@
+@@ -62,6 +64,8 @@
    logic                 status_ack_sync;
    logic                 fetch_pending;
    logic                 fetch_start;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/vpc_cfg_cdc.sv b/rtl/vpc_cfg_cdc.sv
  
    // Synchronize the core levels
    vpc_sync u_ack_sync (
-@@ -127,7 +131,7 @@
+@@ -128,7 +132,7 @@
    // Load the holding register
    always_ff @(posedge cfg_clk) begin
      if (start) begin
@@ -91,13 +91,12 @@ diff -ruN a/rtl/vpc_cfg_cdc.sv b/rtl/vpc_cfg_cdc.sv
      end
    end
  
-@@ -171,7 +175,26 @@
-   // Copy the set
-   always_ff @(posedge clk) begin
-     if (take) begin
--      {cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
-+      {sample_pos, cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
-+    end
+@@ -180,7 +184,26 @@
+   );
+ 
+   always_ff @(posedge set_clk) begin
+-    {cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
++    {sample_pos, cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
 +  end
 +
 +  // Delay the take to the lanes' small-primitive test
@@ -116,9 +115,10 @@ diff -ruN a/rtl/vpc_cfg_cdc.sv b/rtl/vpc_cfg_cdc.sv
 +  always_ff @(posedge clk) begin
 +    if (take_delay[5]) begin
 +      lane_sample_pos <= sample_pos;
-     end
++    end
    end
  
+   // Run the configuration side of the status fetch
 diff -ruN a/rtl/vpc_cull_lane.sv b/rtl/vpc_cull_lane.sv
 --- a/rtl/vpc_cull_lane.sv
 +++ b/rtl/vpc_cull_lane.sv

@@ -187,6 +187,7 @@ module vpc #(
     .core_status_hold (core_status_hold),
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .core_idle        (core_idle),
     .hold_vertices    (hold_vertices),
     .copy_valid       (copy_valid),
@@ -389,6 +390,7 @@ module vpc #(
   ) u_release (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .lane_release (lane_valid & lane_release),
     .lane_slot0   (lane_slot0),
     .issue_clip   (issue_valid & issue_clip),

@@ -46,7 +46,7 @@ module vpc_assembly #(
   localparam int ENTRY_BITS  = 41;
 
   logic [127:0]                      ready;
-  logic [4:0]                        outcode [128];
+  logic [127:0][4:0]                 outcode;
   logic [127:0]                      set_hit;
 
   logic [1:0][ENTRY_BITS-1:0]        fetched;
@@ -104,19 +104,39 @@ module vpc_assembly #(
     end
   end
 
-  // Set and clear ready bits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready <= '0;
-    end else begin
-      ready <= set_hit | (ready & ~ready_clear);
+  // Set and clear ready bits, each group of 16 slots clocked only when one of its bits changes
+  for (genvar group = 0; group < 8; group++) begin : g_ready
+    logic group_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || (set_valid && (set_slot[6:4] == 3'(group))) || (|ready_clear[16*group +: 16])),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        ready[16*group +: 16] <= '0;
+      end else begin
+        ready[16*group +: 16] <= set_hit[16*group +: 16] | (ready[16*group +: 16] & ~ready_clear[16*group +: 16]);
+      end
     end
   end
 
-  // Keep the outcode of each slot
-  always_ff @(posedge clk) begin
-    if (set_valid) begin
-      outcode[set_slot] <= set_outcode;
+  // Keep the outcode of each slot, clocked only when its vertex is set
+  for (genvar slot = 0; slot < 128; slot++) begin : g_outcode
+    logic slot_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (set_valid && (set_slot == 7'(slot))),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      outcode[slot] <= set_outcode;
     end
   end
 

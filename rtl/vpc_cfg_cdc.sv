@@ -18,6 +18,7 @@ module vpc_cfg_cdc (
   output logic [191:0] core_status_hold,
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_idle,
   output logic         hold_vertices,
   output logic         copy_valid,
@@ -168,11 +169,18 @@ module vpc_cfg_cdc (
     in_reset <= rst;
   end
 
-  // Copy the set
-  always_ff @(posedge clk) begin
-    if (take) begin
-      {cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
-    end
+  // Copy the set, clocked only on a take
+  logic set_clk;
+
+  vpc_clock_gate u_set_gate (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .gclk    (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    {cull_ctrl, gb_y, gb_x, offset_y, offset_x, scale_y, scale_x} <= holding_set;
   end
 
   // Run the configuration side of the status fetch
@@ -214,10 +222,17 @@ module vpc_cfg_cdc (
     status_ack <= status_req_sync;
   end
 
-  always_ff @(posedge clk) begin
-    if (status_req_sync && !status_ack) begin
-      core_status_hold <= rst ? '0 : core_status;
-    end
+  logic status_clk;
+
+  vpc_clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (status_req_sync && !status_ack),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    core_status_hold <= rst ? '0 : core_status;
   end
 
 endmodule

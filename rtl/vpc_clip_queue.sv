@@ -103,6 +103,7 @@ module vpc_clip_queue #(
 
   vpc_rf_64x64 u_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (to_memory),
     .wr_addr (memory_write_addr),
     .wr_data ({4'd0, arrival_word}),

@@ -90,6 +90,7 @@ module vpc_idx_queue (
   // Store the transfers
   vpc_rf_32x46 u_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (push),
     .wr_addr (write_addr),
     .wr_data (port_data),

@@ -47,6 +47,8 @@ module vpc_out_pack #(
   logic [2:0]       clips_left;
   logic [2:0]       rejects_left;
   logic [2:0]       culls_left;
+  logic [4:0][2:0]  events;
+  logic [4:0][31:0] counts;
 
   // Qualify the lane outputs
   assign survivor = lane_valid & lane_survivor;
@@ -148,21 +150,29 @@ module vpc_out_pack #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prim_count   <= 32'd0;
-      setup_count  <= 32'd0;
-      clip_count   <= 32'd0;
-      reject_count <= 32'd0;
-      cull_count   <= 32'd0;
-    end else begin
-      prim_count   <= prim_count + {29'd0, prims_left};
-      setup_count  <= setup_count + {29'd0, setups_left};
-      clip_count   <= clip_count + {29'd0, clips_left};
-      reject_count <= reject_count + {29'd0, rejects_left};
-      cull_count   <= cull_count + {29'd0, culls_left};
+  // Clock each counter only when it counts or resets
+  assign events = {culls_left, rejects_left, clips_left, setups_left, prims_left};
+
+  for (genvar counter = 0; counter < 5; counter++) begin : g_count
+    logic count_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || (events[counter] != 3'd0)),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        counts[counter] <= 32'd0;
+      end else begin
+        counts[counter] <= counts[counter] + {29'd0, events[counter]};
+      end
     end
   end
+
+  assign {cull_count, reject_count, clip_count, setup_count, prim_count} = counts;
 
   // Register the credit port
   always_ff @(posedge clk) begin

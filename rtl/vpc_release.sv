@@ -5,6 +5,7 @@ module vpc_release #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic [LANES-1:0]        lane_release,
   input  logic [LANES-1:0][6:0]   lane_slot0,
   input  logic [LANES-1:0]        issue_clip,
@@ -89,24 +90,44 @@ module vpc_release #(
     end
   end
 
-  // Hold a slot until the newest queued request that names it has completed
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 128; slot++) begin
-      if (rst) begin
-        held[slot] <= 1'b0;
-      end else if (named[slot]) begin
-        held[slot] <= 1'b1;
-      end else if (done_valid && (newest[slot] == done_requests)) begin
-        held[slot] <= 1'b0;
+  // Hold a slot until the newest queued request that names it has completed. Each group
+  // of 16 slots is clocked only on a reset, a completion or a request that names one of them.
+  for (genvar group = 0; group < 8; group++) begin : g_held
+    logic group_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || done_valid || (|named[16*group +: 16])),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int slot = 16 * group; slot < 16 * group + 16; slot++) begin
+        if (rst) begin
+          held[slot] <= 1'b0;
+        end else if (named[slot]) begin
+          held[slot] <= 1'b1;
+        end else if (done_valid && (newest[slot] == done_requests)) begin
+          held[slot] <= 1'b0;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 128; slot++) begin
-      if (named[slot]) begin
-        newest[slot] <= named_request[slot];
-      end
+  // Clock each slot's request number only when a clip-bound primitive names the slot
+  for (genvar slot = 0; slot < 128; slot++) begin : g_newest
+    logic slot_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (named[slot]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      newest[slot] <= named_request[slot];
     end
   end
 
@@ -176,11 +197,23 @@ module vpc_release #(
 
   assign ready_clear = chosen;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else begin
-      pending <= (pending & ~chosen) | marked;
+  // Keep the pending mask, each group of 16 slots clocked only when one of its bits changes
+  for (genvar group = 0; group < 8; group++) begin : g_pending
+    logic group_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || (|chosen[16*group +: 16]) || (|marked[16*group +: 16])),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        pending[16*group +: 16] <= '0;
+      end else begin
+        pending[16*group +: 16] <= (pending[16*group +: 16] & ~chosen[16*group +: 16]) | marked[16*group +: 16];
+      end
     end
   end
 

@@ -79,6 +79,7 @@ module vpc_vbuf #(
     for (genvar copy = 0; copy < 3; copy++) begin : g_copy
       vpc_rf_128x64 u_position (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_valid),
         .wr_addr (write_slot),
         .wr_data (write_position),
@@ -89,6 +90,7 @@ module vpc_vbuf #(
 
       vpc_rf_128x64 u_depth (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_valid),
         .wr_addr (write_slot),
         .wr_data (write_depth),

@@ -36,7 +36,7 @@ module vpc_vtx_queue (
   logic         bypass;
   logic         push;
   logic         pop;
-  logic [6:0]   slot_store [DEPTH];
+  logic [DEPTH-1:0][6:0] slot_store;
   logic [6:0]   read_slot;
   logic [63:0]  read_low;
   logic [63:0]  read_high;
@@ -97,6 +97,7 @@ module vpc_vtx_queue (
   // Store x and y, z and w
   vpc_rf_128x64 u_low (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (push),
     .wr_addr (write_addr),
     .wr_data (port_pos[63:0]),
@@ -107,6 +108,7 @@ module vpc_vtx_queue (
 
   vpc_rf_128x64 u_high (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (push),
     .wr_addr (write_addr),
     .wr_data (port_pos[127:64]),
@@ -115,10 +117,19 @@ module vpc_vtx_queue (
     .rd_data (read_high)
   );
 
-  // Store slot numbers beside the SRAMs
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_store[write_addr] <= port_slot;
+  // Store slot numbers beside the SRAMs, each entry clocked only by its own push
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_slot
+    logic entry_clk;
+
+    vpc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push && (write_addr == 7'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot_store[entry] <= port_slot;
     end
   end
 

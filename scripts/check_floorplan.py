@@ -20,8 +20,10 @@ import pin_order  # noqa: E402
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STARTED = time.monotonic()
 
-# Targets. The outline rounds the core height up to a whole group of four rows, which
-# lowers the utilization by up to about 0.7 points, so the band is one point either way.
+# Targets. The outline was sized at RTL freeze at 46% and stays fixed, so a later
+# netlist may fill it less but never more. Rounding the core height up to a whole group
+# of four rows lowers the utilization by up to about 0.7 points, so one point above
+# 46% is allowed.
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.010
 ASPECT_RATIO = 2.0
@@ -66,7 +68,7 @@ SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1(\\?\[\d+\\?\])?(\$|$)")
 # Flow settings read through make
 SETTINGS = ("DESIGN_NAME", "PLATFORM", "PLATFORM_DIR", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MIN_CLK_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "FASTROUTE_TCL",
-            "SMALLPRIM_PADDING", "CORE_UTILIZATION_TARGET")
+            "SMALLPRIM_PADDING", "CORE_UTILIZATION_TARGET", "VPC_CORE_HEIGHT", "CORE_WIDTH_TO_HEIGHT")
 DETAIL_LINES = 6
 
 
@@ -320,7 +322,7 @@ class ScanData:
 
 # Checks
 
-def check_outline(report, block, floorplan_block, floorplan_path):
+def check_outline(report, block, floorplan_block, floorplan_path, settings):
     dbu = block.getDbUnitsPerMicron()
     die = rect(block.getDieArea())
     core = rect(block.getCoreArea())
@@ -344,13 +346,24 @@ def check_outline(report, block, floorplan_block, floorplan_path):
     cell_area, macro_area, tie_area, tie_count, core_area = utilization(floorplan_block)
     measured = (cell_area + macro_area) / core_area
     failures = []
-    if abs(measured - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"{measured:.2%} is outside {UTILIZATION - UTILIZATION_TOLERANCE:.1%} "
-                        f"to {UTILIZATION + UTILIZATION_TOLERANCE:.1%}")
+    if measured > UTILIZATION + UTILIZATION_TOLERANCE:
+        failures.append(f"{measured:.2%} is above {UTILIZATION + UTILIZATION_TOLERANCE:.1%}")
     report.judge("utilization", failures,
-                 f"{measured:.2%} at floorplan (target {UTILIZATION:.0%} +/- {UTILIZATION_TOLERANCE:.1%}), "
+                 f"{measured:.2%} at floorplan (sized at {UTILIZATION:.0%} at RTL freeze, at most "
+                 f"{UTILIZATION + UTILIZATION_TOLERANCE:.1%}), "
                  f"cells {cell_area:.1f} + macros {macro_area:.1f} in {core_area:.1f} um2, "
                  f"{(cell_area + macro_area + tie_area) / core_area:.2%} with {tie_count} scan-input ties")
+    # Hold the core to the outline fixed at RTL freeze
+    frozen_height = float(settings["VPC_CORE_HEIGHT"])
+    frozen_width = frozen_height * float(settings["CORE_WIDTH_TO_HEIGHT"])
+    width = um(core[2] - core[0], dbu)
+    height = um(core[3] - core[1], dbu)
+    failures = []
+    if abs(width - frozen_width) > 0.001 or abs(height - frozen_height) > 0.001:
+        failures.append(f"core {width:.3f} x {height:.3f} um, frozen at {frozen_width:.3f} x {frozen_height:.3f} um")
+    report.judge("frozen outline", failures, f"core {width:.3f} x {height:.3f} um "
+                 f"(frozen {frozen_width:.3f} x {frozen_height:.3f} um)")
+
     cell_area, macro_area, tie_area, tie_count, core_area = utilization(block)
     report.line("INFO", "placed utilization",
                 f"{(cell_area + macro_area + tie_area) / core_area:.2%} after placement and repair "
@@ -987,7 +1000,7 @@ def run_check(arguments):
             raise Unreadable(f"the placed database holds {block.getName()}, not {top}")
 
         progress("outline")
-        check_outline(report, block, floorplan_block, floorplan)
+        check_outline(report, block, floorplan_block, floorplan, settings)
         progress("macros and keep-outs")
         check_macros(report, block, arguments.lanes, halo)
         progress("pins")
@@ -1132,7 +1145,8 @@ def tie_scan_enable(block, inst, name):
 # Each bad copy, the verdict the check must give and a pattern of its message
 FAULTS = {
     "floorplan_other_run": ("FAIL", "floorplan database", r"^ +floorplan die [0-9.]+ x [0-9.]+ um, core from"),
-    "die_shrunk": ("FAIL", "utilization", r"is outside 45\.0% to 47\.0%"),
+    "die_shrunk": ("FAIL", "utilization", r"is above 47\.0%"),
+    "die_grown": ("FAIL", "frozen outline", r"frozen at 280\.800 x 140\.400 um"),
     "die_narrow": ("FAIL", "core aspect ratio", r"width over height 1\.90"),
     "die_notched": ("FAIL", "die aspect ratio", r"has 6 corners, not a rectangle"),
     "macro_missing": ("FAIL", "macros present", r"0 fakeregfile_64x64, expected 1"),
@@ -1194,6 +1208,8 @@ def make_fault(arguments):
         floorplan_scale = (1.02, 1.02)
     elif name == "die_shrunk":
         outline_scale = (0.9, 0.9)
+    elif name == "die_grown":
+        outline_scale = (1.05, 1.05)
     elif name == "die_narrow":
         outline_scale = (0.95, 1.0)
     elif name == "die_notched":

@@ -30,6 +30,53 @@ if {[info exists ::env(VPC_FAULT)] && $::env(VPC_FAULT) ne ""} {
   puts "clock_report: fault, [$victim getName] clocked through four extra buffers"
 }
 
+# Clock one register file's read port past its gate
+if {[info exists ::env(VPC_GATE_FAULT)] && $::env(VPC_GATE_FAULT) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm rclk]
+      set gate [[[$pin getNet] getFirstOutput] getInst]
+      set net [[$gate findITerm CLK] getNet]
+      $pin disconnect
+      $pin connect $net
+      puts "clock_report: fault, [$inst getName]/rclk clocked past its port gate"
+      break
+    }
+  }
+}
+
+# Source of a net through buffers, since repair can buffer a gate's enable apart from the pin's
+proc vpc_net_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Hold each register-file clock pin to a gate enabled by that port's own enable
+set gate_failures 0
+set ports 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach {pin enable} {wclk wen_in rclk ren_in} {
+    incr ports
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    set enable_net [vpc_net_source [[$inst findITerm $enable] getNet]]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] ||
+        [vpc_net_source [[[$driver getInst] findITerm ENA] getNet]] ne $enable_net} {
+      puts "clock_report: FAIL, [$inst getName]/$pin is not behind a gate enabled by $enable"
+      incr gate_failures
+    }
+  }
+}
+puts "clock_report: [expr {$ports - $gate_failures}] of $ports register-file clock pins behind their port's gate"
+
 # Read the functional constraints against the built tree
 set ::clock_tree_built 1
 source constraints/vpc_func.sdc
@@ -112,6 +159,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   puts [format "macro %-48s clock %6.1f ps  %5.1f ps ahead of the core mean" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
 }
 
+set failed [expr {$failed + $gate_failures}]
 if {$failed} {
   puts "clock_report: FAIL ($failed)"
   exit 1

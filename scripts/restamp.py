@@ -95,6 +95,12 @@ def main():
     for index, (name, _, prefixes) in enumerate(STAGES):
         stamp = stamps / name
         if not stamp.exists() or stamp.read_text().strip() != hashes[name]:
+            # Remove this stage's results and the later ones, since make goes by dates and
+            # would keep a result whose inputs changed only in content
+            for later, _, later_prefixes in STAGES[index:]:
+                for path in outputs(folders, later_prefixes):
+                    path.unlink()
+                (stamps / later).unlink(missing_ok=True)
             print(f"restamp: {name} and later stages will run again (inputs changed or not recorded)")
             return 0
         when = now + index

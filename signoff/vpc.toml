@@ -74,18 +74,13 @@ reason = "asynchronous reset inputs, each synchronized in its own clock"
 # Coverage exclusions
 [[coverage.exclude]]
 module = "vpc_vtx_queue"
-text = ["if (push) begin"]
-reason = "push needs an accepted vertex while count is nonzero or read_valid is high, and only push can make either of them nonzero. Both are zero from reset, so every accepted vertex takes the bypass and push never rises"
-
-[[coverage.exclude]]
-module = "vpc_vtx_queue"
 text = ["if (pop) begin"]
-reason = "pop is count nonzero, and count stays zero from reset because push never rises (see the push entry)"
+reason = "pop is count nonzero, and count stays zero from reset: push needs an accepted vertex while count is nonzero or read_valid is high, and only push can make either of them nonzero, so every accepted vertex takes the bypass and push never rises"
 
 [[coverage.exclude]]
 module = "vpc_vtx_queue"
 text = ["if (read_valid) begin"]
-reason = "read_valid is pop delayed by a cycle, and pop never rises from reset because the vertex queue is always bypassed (see the push entry)"
+reason = "read_valid is pop delayed by a cycle, and pop never rises from reset because the vertex queue is always bypassed (see the pop entry)"
 
 # Register port crossings into and out of the core, all in u_cfg_cdc
 [[crossing]]
@@ -119,3 +114,16 @@ reason = "core status held in clk in the first core cycle of a fetch and read in
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port addresses 32-bit words, and reg_addr[1:0] select a byte within one"
+
+# Release 1.1 power. The block is placed eight times in the GPU, so its workload
+# power is held 21% below release 1.0's 203.8 mW, and the logic's share (all but
+# the register files) 10% below its 40.2 mW. Both are judged on the whole workload
+# run at TT in mode func, with the limits' 4 mW a register file.
+[[goal]]
+figure = "power_mw"
+max = 160.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 36.0

@@ -2,11 +2,13 @@
 
 # The register files want about 50 ps of hold on their inputs at every corner, so
 # their clock pins are tapped off the core tree about 40 ps (slow corner) ahead of
-# the registers' mean arrival. Each macro gets a branch of two buffers, one beside
-# the tree buffer that it taps and one beside its clock pins, since a single
-# buffer with a long wire to 50 fF of clock pins adds over 100 ps and a ragged slew.
+# the registers' mean arrival. Each macro gets a buffer beside the tree buffer that
+# it taps, whose wire runs to the macro's two port gates beside its clock pins. The
+# gates are sized up to ICGx8DC, since a smaller gate driving the 25 fF pin gives
+# over 60 ps of slew at the slow corner.
 set tap_lead_ps 40
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -27,6 +29,15 @@ proc vpc_late_arrival_ps {pin_name} {
     return ""
   }
   return [expr {abs($late) < 1e-3 ? $late * 1e12 : $late}]
+}
+
+# Mean late arrival at a macro's clock pins, each behind its own port gate
+proc vpc_pins_arrival_ps {name pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [vpc_late_arrival_ps "$name/$pin"]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # Time the built tree
@@ -98,29 +109,33 @@ puts "Clock taps: [llength $candidates] places on the ungated tree of clk to tap
 # Build each macro's branch
 set pins_by_inst {}
 foreach entry $::vpc_sram_clock_pins {
-  lassign $entry inst pin net
-  dict lappend pins_by_inst [$inst getName] $pin
+  lassign $entry inst pin gate net
+  dict lappend pins_by_inst [$inst getName] [list $pin $gate]
 }
 set branches {}
 dict for {name pins} $pins_by_inst {
   set inst [$block findInst $name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found px py
   set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
-  set pin_net [odb::dbNet_create $block "${name}_clock_pins"]
   set first [odb::dbInst_create $block $tap_master "${name}_clock_tap_buf"]
-  set second [odb::dbInst_create $block $tap_master "${name}_clock_pin_buf"]
   [$first findITerm Y] connect $tap_net
-  [$second findITerm A] connect $tap_net
-  [$second findITerm Y] connect $pin_net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $pin_net
+  set macro_middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  foreach entry $pins {
+    lassign $entry pin gate
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $tap_net
+    lassign [[$inst findITerm $pin] getAvgXY] found px py
+    if {$px < $macro_middle} {
+      set gate_x [expr {$px - [$gate_master getWidth]}]
+    } else {
+      set gate_x $px
+    }
+    $gate setLocation $gate_x $py
+    $gate setPlacementStatus PLACED
   }
-  $second setLocation [expr {$px - [$tap_master getWidth]}] $py
-  foreach buffer [list $first $second] {
-    $buffer setPlacementStatus PLACED
-  }
+  $first setPlacementStatus PLACED
   dict set branches $name [list $first $px $py 55.0]
 }
+set pins_by_inst [dict map {name pins} $pins_by_inst {lmap entry $pins {lindex $entry 0}}]
 
 # Pick each tap within 80 um by the branch delay that the last round measured,
 # counting 0.8 ps for each um between the tap and the macro
@@ -165,7 +180,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set worst 0.0
   dict for {name branch} $branches {
     lassign $branch first px py base tap_arrival distance
-    set arrival [vpc_late_arrival_ps "$name/[lindex [dict get $pins_by_inst $name] 0]"]
+    set arrival [vpc_pins_arrival_ps $name [dict get $pins_by_inst $name]]
     set worst [expr {max($worst, abs($arrival - $macro_target))}]
     set base [expr {$arrival - $tap_arrival - $per_um * $distance}]
     dict set branches $name [list $first $px $py $base]
@@ -195,7 +210,9 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 dict for {name best} $kept {
   set net [lindex $best 1]
-  set arrival [vpc_late_arrival_ps "$name/[lindex [dict get $pins_by_inst $name] 0]"]
-  puts [format "Clock taps: %s on %s, clock at %.1f ps, %.1f ps ahead of the register mean" \
-    $name [$net getName] $arrival [expr {$mean - $arrival}]]
+  foreach pin [dict get $pins_by_inst $name] {
+    set arrival [vpc_late_arrival_ps "$name/$pin"]
+    puts [format "Clock taps: %s/%s on %s, clock at %.1f ps, %.1f ps ahead of the register mean" \
+      $name $pin [$net getName] $arrival [expr {$mean - $arrival}]]
+  }
 }

@@ -35,6 +35,15 @@ foreach lib [$db getLibs] {
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set step [expr {4 * $row_height}]
 set core_height [expr {ceil(sqrt($core_area / $ratio) / $step) * $step}]
+
+# Keep the outline of RTL freeze, which a later netlist may fill less but never outgrow
+set frozen_height $::env(VPC_CORE_HEIGHT)
+puts [format "Outline: this netlist sizes a core %.3f um high, the frozen outline %.3f um" \
+  $core_height $frozen_height]
+if {$core_height > $frozen_height + 1e-6} {
+  error "Outline: the netlist outgrows the frozen core height of $frozen_height um"
+}
+set core_height $frozen_height
 set core_width [expr {$ratio * $core_height}]
 
 # Keep the die at the same ratio, with a margin of whole rows for the pins

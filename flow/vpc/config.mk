@@ -41,6 +41,8 @@ export PRE_FLOORPLAN_TCL = $(VPC_LIB_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(VPC_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(VPC_LIB_DIR)/scan_swap.tcl
 export CORE_UTILIZATION_TARGET = 0.46
+# Core height fixed at RTL freeze (release 1.0's netlist at 46%: 280.80 x 140.40 um)
+export VPC_CORE_HEIGHT = 140.40
 export CORE_WIDTH_TO_HEIGHT = 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
