@@ -13,7 +13,7 @@ CHECK_SCRIPT = openroad -no_init -no_splash -threads 1 -python -exit $(CURDIR)/s
 CHECK_CHAINS ?= required
 CHECK_OPTIONS = $(if $(filter required,$(CHECK_CHAINS)),--require-chains)
 
-FLOORPLAN_FAULTS = floorplan_other_run die_shrunk die_narrow die_notched \
+FLOORPLAN_FAULTS = floorplan_other_run die_shrunk die_grown die_narrow die_notched \
   macro_missing macro_unfixed copy_off_edge pair_unmirrored channel_narrow \
   queue_pins_west clip_queue_west clip_queue_flipped blockage_missing logic_in_channel halo_wider \
   pin_missing pin_north pin_on_m5 pin_wrong_edge pin_swapped \
