@@ -1,0 +1,78 @@
+Release 1.1, first session: clock gating, trial level G1
+=========================================================
+
+Release 1.1 gates the clocks that run on idle cycles, to bring the
+workload's power from 1.0's 203.8 mW to the goals of 160 mW in total and
+36 mW of logic on both levels. This session wrote the plan, had it reviewed,
+changed the RTL and the flow, and built the frozen level of 1.1 from an
+empty build folder on this machine (AMD EPYC, 15 cores, 47 GB), in the
+folder that the release run goes on in.
+
+Where the power went in 1.0
+---------------------------
+
+The enable counts of the RTL in the workload run (1,493 cycles) give the
+register-file clocking. Every port was clocked in all 1,493 cycles:
+
+===========================  ======  =====  =====
+Register files               Count   Writes Reads
+===========================  ======  =====  =====
+Vertex queue                 2       0      0
+Vertex buffer copies         12      800    768
+Index queue                  1       765    765
+Clip queue                   1       0      0
+===========================  ======  =====  =====
+
+The synthesized 1.0 netlist had 4,677 of its 12,217 flops on a free clock,
+most of them enable flops in tables that change one entry a cycle at most:
+the newest-request table (1,024), the vertex queue's slot numbers (896), the
+outcode table (640), the shadow copy (181) and status holding register
+(192), the ready, held and pending bits (384) and the event counters (160).
+After the change, 1,200 flops are left on a free clock.
+
+Review and plan
+---------------
+
+The review of the plan (doc/design_review.rst, R30 to R33) found that the
+estimate left the late change's level over its logic goal, that the 1.0 tap
+scripts would have bypassed the new port gates, that the gate size was not
+stated, and that the late change's clock plan and patch did not fit the
+gated shadow. The ready, held and pending bits were added to the gated
+groups, the tap scripts now hang the port gates (sized to ``ICGx8DC``) on
+the tap buffer, the clock report fails a register-file clock pin not behind
+its port's gate, and the patch was renewed. The estimate is 143.5 mW in
+total, 35.6 mW of logic on the frozen level and 36.1 mW on the late
+change's.
+
+Flow changes found on the way
+-----------------------------
+
+- Synthesis stopped on the outcode and slot-number tables written from 128
+  gated clocks as unpacked arrays (``unmapped internal cell of type
+  $mem_v2``); as packed arrays they map to flops, as the newest-request
+  table already did.
+- The outline is derived from the netlist, which is smaller without the
+  enable multiplexers (13,293.5 against 13,712.6 um2), and gave a core of
+  276.48 x 138.24 um. The outline is fixed at RTL freeze (the locked die
+  area goal), so the flow now keeps release 1.0's core height (140.40 um)
+  and stops if a netlist outgrows it; the 1.1 netlist fills it to 44.67%
+  at floorplan. The floorplan check holds the frozen outline and allows
+  utilization below 46%, with a new bad copy (``die_grown``) that it
+  catches.
+- A stage whose inputs changed only in content was kept by make, because
+  its results were newer than the last run: restamp.py now removes the
+  results of a changed stage and of every later one.
+- The sign-off command's power group cannot judge a level before routing:
+  on 1.0's clock-tree-built database it stopped with ``extraction found no
+  routed net``. ``make power`` runs the group on the finished level.
+
+Run G1 (commit 1bd6303)
+-----------------------
+
+Synthesis to the clock tree took 26 minutes at 8 threads. The port gates'
+taps came within 12 ps of their target, 416.3 ps at SS, with the register
+mean at 456.3 ps (412 ps in 1.0); each register file's two pins are 34 to
+52 ps ahead of the mean. The tree step's repair met setup with its margin
+and inserted 5,769 hold buffers (6,809 in 1.0). Global route had no
+overflow (871,897 um). Detailed route's first pass left 24,703 violations
+(1.0: 24,832).

@@ -23,6 +23,30 @@ runs/vpc_eco_final.png is the same picture of run E10, the released late
 change, with its new cells in the lanes' fenced regions and beside the
 register block.
 
+## Release 1.1 (in progress)
+
+Release 1.1 recovers power by clock gating on both levels. Of 1.0's
+203.8 mW on the workload (F11S), the sixteen register files drew 96.9 mW of
+clock-pin energy whether accessed or not, and the logic 40.2 mW. Each
+register-file port is now clocked through its own gate on its enable, and the
+register groups that hold their value on idle cycles (outcode, newest-request
+and slot-number tables, ready, held and pending bits, shadow copy, status
+holding, event counters) are gated on their loads: 1,200 of 12,217 flops are
+left on a free clock, against 4,677 in 1.0. The plan and its estimate are in
+the specification's section Clock gating and scan, the review's findings
+are R30 to R33 (doc/design_review.rst), and the goals, `power_mw` at most 160
+and `power_mw - macro_power_mw` at most 36, stand in signoff/vpc.toml and
+signoff/vpc_eco.toml. The outline stays release 1.0's (core 280.80 x 140.40
+um), which the 1.1 netlist fills to 44.67% at floorplan. The late change's
+patch is renewed for the gated shadow copy, with the same function. The late
+change's step keys now read only what the sign-off command and the own
+checks read of its patched copy (design file, RTL, bench, model, cases and
+specification), so a change to another document keeps its sign-off.
+
+Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
+`make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
+their sign-off runs, views and release runs.
+
 ## Release 1.0
 
 Both levels are signed off under the release bars: `signoff run --release`
@@ -122,13 +146,6 @@ margin of the limit.
 
 ### Open
 
-- The late change's sign-off steps read its patched sources in
-  build/eco/src, which copies all of doc/, so their keys change with any
-  document, though the sign-off command reads only the specification there.
-  At the commit that records the release (which changes the integration
-  notes), `make signoff` would therefore run the late change's sign-off,
-  own checks, views and release run again; the key should read only the
-  files that the command and the checks read.
 - Routing only a round's changed nets over the routed level (best: R6, 2
   violations left; DRT-0218 in the held-net tries, cause not found).
 - `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
