@@ -76,3 +76,32 @@ mean at 456.3 ps (412 ps in 1.0); each register file's two pins are 34 to
 and inserted 5,769 hold buffers (6,809 in 1.0). Global route had no
 overflow (871,897 um). Detailed route's first pass left 24,703 violations
 (1.0: 24,832).
+Detailed route then took seven passes to 0 violations (24,703, 2,800,
+1,985, 76, 14, 14, 0), and synthesis to GDS took 2 h 29 min at 8 threads.
+
+Power of G1 (``make power``, commit 1bd6303)
+---------------------------------------------
+
+The sign-off command's power group on G1's finished level, the workload
+run at TT in mode ``func`` over all 1,325.8 ns, passed its 4 items:
+
+==============================  ===========  ===========
+Group (mW)                      1.0          1.1, G1
+==============================  ===========  ===========
+Register files                  163.5        107.8
+Logic, clock network            11.1         10.5
+Logic, sequential               14.9         10.2
+Logic, combinational            14.2         14.5
+Logic                           40.2         35.2
+Total                           203.8        142.9
+==============================  ===========  ===========
+
+The 1.0 column is the power group of a sign-off run of 91684bb (its total
+equals F11S's recorded 203.762 mW). The register files' 107.8 mW are the
+limits' 64.0 mW, 2.1 mW of leakage, about 0.5 mW of signal pins and 41.2 mW
+of clock-pin energy, as the enable counts predicted (41.3 mW). The logic
+lost 4.7 mW of sequential power but only 0.6 mW of clock network, since
+the tree builder put a BUFx12 behind each of the 460 small gates. Both
+goals are met on the frozen level: 142.9 mW against 160, and 35.2 mW of
+logic against 36, which leaves 0.8 mW for the late change's logic (0.48 mW
+in 1.0). These are estimates: the register files have a typical-only model.

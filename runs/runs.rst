@@ -640,3 +640,23 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r19_release_end.rst
+   * - G1
+     - 1bd6303
+     - release 1.1, frozen level, synthesis to GDS from an empty build folder (``make cts``, ``make finish NUM_CORES=8``): 2 h 29 min, clock taps within 12 ps of target, 5,769 hold buffers, detailed route 7 passes; flow's final timing func SS setup +12.6, hold +6.5, FF hold -3.5 (TNS -5.1); shift hold +13.9 at FF
+     - +12.6
+     - 0
+     - +6.5 (FF -3.5)
+     - 0
+     - 0 (24,703, 2,800, 1,985, 76, 14, 14 and 0 after the passes)
+     - 13,293.5 cells at synthesis (scan flops counted)
+     - r20_release_1_1_trial.rst
+   * - G1P
+     - 1bd6303 on G1
+     - ``make power``, the sign-off command's power group alone on G1: PASS, 142.9 mW (register files 107.8, logic 35.2: clock 10.5, sequential 10.2, combinational 14.5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_release_1_1_trial.rst
