@@ -43,6 +43,26 @@ change's step keys now read only what the sign-off command and the own
 checks read of its patched copy (design file, RTL, bench, model, cases and
 specification), so a change to another document keeps its sign-off.
 
+The frozen level of 1.1 (run G1, commit 1bd6303, from an empty build
+folder: GDS in 2 h 29 min at 8 threads, 0 route violations) meets both power
+goals by the sign-off command's power group (`make power`, run G1P), on the
+workload at TT in mode `func` over the whole run. Figures that rest on the
+register files' typical-only model are estimates.
+
+| Power group (mW) | 1.0 | 1.1, G1P |
+|---|---|---|
+| Register files (16): clock pins, 4 mW each from the limits, leakage, signal pins | 163.5 | 107.8 (41.2 of clock pins) |
+| Logic, clock network | 11.1 | 10.5 |
+| Logic, sequential | 14.9 | 10.2 |
+| Logic, combinational | 14.2 | 14.5 |
+| Logic (goal at most 36) | 40.2 | 35.2 |
+| Total (goal at most 160) | 203.8 | 142.9 |
+
+The 1.0 column is the power group of a sign-off run of 91684bb, whose total
+equals F11S's recorded 203.762 mW. runs/vpc_g1_final.png is G1's finished
+level, drawn as the picture above. The sign-off run of G1, the late change on
+it and the release runs have not finished yet (runs/r20_release_1_1_trial.rst).
+
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
 their sign-off runs, views and release runs.
