@@ -4,8 +4,9 @@ Blackfish-VPC implementation
 The block is implemented flat in ASAP7 with OpenROAD-flow-scripts, driven by
 the project's Makefile. Each stage saves its database under build/flow, and
 a stage is redone only when the content of its inputs changes
-(scripts/restamp.py), so you can rerun ``make finish`` after an edit and only
-the stages behind the edit run again. Run-time copies of kit files stay
+(scripts/restamp.py, which removes the results of a changed stage and of the
+later ones), so you can rerun ``make finish`` after an edit and only the
+stages behind the edit run again. Run-time copies of kit files stay
 under build/.
 
 Stages
@@ -163,12 +164,14 @@ The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` with clock wires
 estimated on M5 and routed on M4 and above. The register files are taken off
 the core clock while the tree is built, because the tree builder would
 otherwise give them a tree of their own that is early by a large and uneven
-amount. Each register file is then hung on the core tree by two ``BUFx12``,
-one beside the tree buffer that it taps and one beside its clock pins, with
-the tap chosen to land about 40 ps ahead of the registers' mean arrival at
-the slow corner (flow/lib/clock_tap.tcl). That lead gives the register
-files' write inputs the hold that they need without a long chain of hold
-buffers.
+amount. Each clock pin of a register file is driven by its port's gate, so
+it is the gates' clock pins that are taken off the tree. Each register file
+is then hung on the core tree by a ``BUFx12`` beside the tree buffer that it
+taps, whose wire runs to its two gates beside the clock pins, sized up to
+``ICGx8DC`` for the 25 fF pin. The tap is chosen so that the mean of the two
+pins' clocks lands about 40 ps ahead of the registers' mean arrival at the
+slow corner (flow/lib/clock_tap.tcl). That lead gives the register files'
+write inputs the hold that they need without a long chain of hold buffers.
 
 The leaves hold at most 16 sinks within 30 um, so that the wire of a leaf
 does not spoil the clock slew at its registers. Below a clock gate with a
