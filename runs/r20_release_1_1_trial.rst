@@ -105,3 +105,66 @@ the tree builder put a BUFx12 behind each of the 460 small gates. Both
 goals are met on the frozen level: 142.9 mW against 160, and 35.2 mW of
 logic against 36, which leaves 0.8 mW for the late change's logic (0.48 mW
 in 1.0). These are estimates: the register files have a typical-only model.
+
+Sign-off run G1S (``make signoff``, commit ceb3cfd, on G1)
+----------------------------------------------------------
+
+``make signoff NUM_CORES=8 FULL_JOBS=8 SIGNOFF_FLAGS=--record`` kept G1's
+stages by content, streamed the GDS again and ran the sign-off command on
+G1: ``SIGNOFF FAIL vpc``, 26 groups passed, ``slack`` and ``clocks``
+failed. Setup +12.6 ps at SS (+198.8 at TT, +252.3 at FF; shift +625.0 at
+SS), hold +6.5 ps at SS and +1.1 ps at TT, clock-pin slew 54.9 ps at TT
+(limit 60; 46.1 in 1.0), IR 1.51% (10.6 mV), power 142.9 mW and logic
+35.1 mW (goals 6 of 6), routing, DRC, LVS, equivalence, gate-level
+simulation, crossings and mutants passed. The failures:
+
+::
+
+    fail hold/func/FF: -0.003531 ns (at least 0), u_cfg_cdc/cull_ctrl[2]$_DFF_P_/QN
+      to u_assembly/issue_cull_ctrl[2]$_DFF_P_/D; 2 of 25875 endpoints miss
+    fail port_skew/func/SS/clk: 0.068544 ns (at most 0.0444),
+      u_vtx_queue/port_offered$_DFF_P_/CLK at 0.4717, mean 0.4031; 11 of 950 port registers over
+
+The hold misses are what the scripted repair round is for, and ``make
+signoff`` started it: on G1S's parasitics it found 6 endpoints and inserted
+7 hold buffers (fast hold -5.4 to +5.7 ps, slow setup unchanged at
++12.6 ps). It was stopped in its global route, because the port skew calls
+for a new tree.
+
+The late port registers are on the free register tree at the west and
+east edges: ``u_vtx_queue/port_offered`` +68.5 ps, ``vtx_ready`` +62.1,
+``u_idx_queue/idx_ready`` +48.1 and ``port_offered`` +47.0, the clip port's
+``clip_data`` bits +39 to +45, ``u_out_pack/credit_port`` +44.6 (SS,
+extracted, against a mean of 403.1 ps). The tree step's port balance only
+delayed early port registers and reported late ones; in G1's tree step it
+reported port registers up to +58.8 ps late. The 1.0 trees left them
+within +24 ps. runs/signoff.csv keeps release 1.0's record until a 1.1
+sign-off run passes.
+
+Trial PB1: late port registers moved up the tree (not kept)
+------------------------------------------------------------
+
+A first fix let the port balance also move each core-clock port register
+more than 15 ps late onto the ungated tree net within 60 um whose driver's
+arrival, with 0.8 ps a um of wire, came nearest the mean, on a net of at
+most 24 sinks. Run on a copy of G1's placement (variant ``lanes2_pb``, the
+tree step alone), its first try stopped with ``[ERROR EST-0104] inconsistent
+parasitics state``, since the resizer's ``insert_buffer`` followed the
+database edits in the same round; with the moves after the buffers it ran,
+but the spread grew round by round:
+
+::
+
+    Port balance: round 1, port registers from -19.0 to +59.1 ps of their clock's mean, 10 groups to delay, 75 late
+    Port balance: round 2, port registers from -24.5 to +72.0 ps of their clock's mean, 8 groups to delay, 49 late
+    Port balance: round 3, port registers from -37.1 to +71.4 ps of their clock's mean, 4 groups to delay, 72 late
+    Port balance: 37 delay buffers, 94 late registers moved up the tree
+
+The estimate of a moved register's arrival leaves out the load it adds to
+the upper net, which makes that net's whole subtree later, so registers
+moved in one round came back late or early in the next. The change was not
+kept. The late registers sit at the far ends of leaves of the free register
+tree at the west and east edges, and what made them later than in 1.0 (the
+tree now also balances 492 gates, each with a ``BUFx12`` below it) has not
+been traced. The port skew stays open, and G1 is to be built again from its
+clock tree once it is mended.

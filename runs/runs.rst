@@ -660,3 +660,33 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r20_release_1_1_trial.rst
+   * - G1S
+     - ceb3cfd on G1
+     - ``make signoff`` (``SIGNOFF_FLAGS=--record``): the sign-off command on G1, SIGNOFF FAIL vpc, 26 groups passed; hold FF -3.5 ps (2 endpoints), port skew 68.5 ps at SS (11 of 950 port registers over 44.4); power 142.9 mW, logic 35.1 (goals 6 of 6), clock slew 54.9 ps, IR 1.51%; runs/signoff.csv left at 1.0's record
+     - +12.6
+     - 0
+     - +6.5 (FF -3.5)
+     - 0
+     - 0
+     - 14,561.7 cells
+     - r20_release_1_1_trial.rst
+   * - G1R
+     - ceb3cfd on G1
+     - the repair round that ``make signoff`` started on G1S's misses: 7 hold buffers, fast hold -5.4 to +5.7 ps by its own timing; stopped in global route, since the port skew calls for a new tree
+     - +12.6
+     - 0
+     - +15.8 (FF +5.7)
+     - n/a
+     - n/a
+     - n/a
+     - r20_release_1_1_trial.rst
+   * - PB1
+     - working tree (port balance moving late port registers up the tree), on G1's placement
+     - the tree step alone in the variant ``lanes2_pb``: port registers from -19.0/+59.1 ps to -37.1/+71.4 ps of the mean over three rounds (94 moved, 37 delay buffers); not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_release_1_1_trial.rst

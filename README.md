@@ -60,8 +60,18 @@ register files' typical-only model are estimates.
 
 The 1.0 column is the power group of a sign-off run of 91684bb, whose total
 equals F11S's recorded 203.762 mW. runs/vpc_g1_final.png is G1's finished
-level, drawn as the picture above. The sign-off run of G1, the late change on
-it and the release runs have not finished yet (runs/r20_release_1_1_trial.rst).
+level, drawn as the picture above. The sign-off run of G1 (G1S, `make signoff`) ended SIGNOFF FAIL vpc with 26
+groups passed: two hold endpoints miss by 3.5 ps at FF, which the scripted
+repair round mends (7 buffers, +5.7 ps by its own timing, run G1R, stopped in
+its route), and 11 port registers of the vertex, index, clip and credit
+ports lie up to 68.5 ps behind the clock mean at SS (limit 44.4 ps in the
+command, 30 ps in the specification), since the tree step only delayed
+early port registers. A first fix, moving each late port register onto the
+ungated tree net nearest the mean (trial PB1 on G1's placement), widened the
+range from -19.0/+59.1 to -37.1/+71.4 ps and was not kept; the port skew
+stays open, and the level is to be built again from its clock tree once it
+is mended. The late change on it, the views and the release runs have not
+run yet (runs/r20_release_1_1_trial.rst).
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
