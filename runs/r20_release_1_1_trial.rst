@@ -168,3 +168,35 @@ tree at the west and east edges, and what made them later than in 1.0 (the
 tree now also balances 492 gates, each with a ``BUFx12`` below it) has not
 been traced. The port skew stays open, and G1 is to be built again from its
 clock tree once it is mended.
+
+Trials PB2 and PB3 (not kept), and the cause found so far
+---------------------------------------------------------
+
+PB2 moved each port register more than 20 ps late one level up, onto the
+input net of its leaf buffer: the late end grew to +107.7 ps over three
+rounds (69 moved), so the lateness is not a matter of levels. The clock
+path of ``u_vtx_queue/port_offered`` in G1's tree (placement estimate, SS)
+shows where it comes from:
+
+::
+
+     1   14.3   52.7   30.1   30.1 ^ clk (in)
+     2   13.0   19.9   24.4   54.5 ^ wire32010/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.8   12.2   31.0   85.6 ^ delaybuf_127_clk/Y (BUFx12_ASAP7_75t_L)
+     ...                              (delaybuf_128 to delaybuf_133, 25 ps each)
+     1    2.1   11.5   25.0  262.8 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
+     7   17.9   29.1   29.3        ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     7   39.9   76.7   48.4        ^ clkbuf_3_2_0_clk_regs/Y (BUFx8_ASAP7_75t_L)
+    14   15.8   30.0   77.3        ^ clkbuf_leaf_8_clk_regs/Y (BUFx12_ASAP7_75t_L)
+
+The free registers hang on the tree builder's separate register tree
+(``clk_regs``), whose root the builder delays by a chain of seven buffers
+(about 175 ps) to meet the latency of the main tree, which in 1.1 carries
+the 492 clock gates with a ``BUFx12`` below each. Under that chain a
+``BUFx8`` drives 40 fF with 77 ps of slew. PB3 upsized every tree buffer
+whose output slew was over 50 ps (13 buffers, ``BUFx8`` to ``BUFx12``): the
+late end moved only from +59.1 to +54.8 ps, and it was not kept. The next
+step is to take the port registers of the free tree off the delayed
+register root and hang them, as the register files are, on taps of the
+main tree chosen for the mean, or to give the tree builder the gates as
+register sinks so that it builds one tree.

@@ -690,3 +690,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r20_release_1_1_trial.rst
+   * - PB2, PB3
+     - working tree, on G1's placement
+     - the tree step alone: PB2 moved late port registers one level up (late end to +107.7 ps); PB3 upsized 13 slow tree buffers (late end +54.8 ps against +59.1); neither kept. The late registers sit under a seven-buffer delay chain at the root of the builder's separate register tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_release_1_1_trial.rst

@@ -68,9 +68,12 @@ ports lie up to 68.5 ps behind the clock mean at SS (limit 44.4 ps in the
 command, 30 ps in the specification), since the tree step only delayed
 early port registers. A first fix, moving each late port register onto the
 ungated tree net nearest the mean (trial PB1 on G1's placement), widened the
-range from -19.0/+59.1 to -37.1/+71.4 ps and was not kept; the port skew
-stays open, and the level is to be built again from its clock tree once it
-is mended. The late change on it, the views and the release runs have not
+range from -19.0/+59.1 to -37.1/+71.4 ps and was not kept, nor were moving
+them one level up (PB2) or upsizing the slow tree buffers (PB3). The late
+registers hang on the tree builder's separate register tree, whose root it
+delays by seven buffers to meet the main tree, which now carries the 492
+gates. The port skew stays open, and the level is to be built again from
+its clock tree once it is mended. The late change on it, the views and the release runs have not
 run yet (runs/r20_release_1_1_trial.rst).
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
@@ -176,6 +179,15 @@ margin of the limit.
 
 ### Open
 
+- Release 1.1: the port-register skew of G1's tree (68.5 ps at SS against
+  44.4 in the command and 30 in the specification), then the frozen level
+  from its tree, its sign-off and repair round, the late change on it
+  (renewed patch, its power goal: 0.8 mW of margin on G1's figures), both
+  levels' views and own checks, and `make release`.
+- Release 1.1 keeps release 1.0's outline, which its netlist fills to 44.67%
+  at floorplan, below the 46% that sized the outline at RTL freeze.
+- The three register-file wrappers repeat the same two port gates; they stay
+  one wrapper a macro, as the RTL's wrapper rule has it.
 - Routing only a round's changed nets over the routed level (best: R6, 2
   violations left; DRT-0218 in the held-net tries, cause not found).
 - `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
