@@ -700,3 +700,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r20_release_1_1_trial.rst
+   * - CI11
+     - 09e4f91
+     - ``.ci/run`` on a clean clone with an empty HOME, beside nothing else: 13 passed, 0 failed in 24 min (verification half 5 min, flow to global placement 22 min, floorplan check 29 items and 36 of 36 bad copies, ``signoff run --early``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
