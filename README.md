@@ -74,7 +74,8 @@ registers hang on the tree builder's separate register tree, whose root it
 delays by seven buffers to meet the main tree, which now carries the 492
 gates. The port skew stays open, and the level is to be built again from
 its clock tree once it is mended. The late change on it, the views and the release runs have not
-run yet (runs/r20_release_1_1_trial.rst).
+run yet (runs/r20_release_1_1_trial.rst). `.ci/run` on a clean clone of
+09e4f91 with an empty HOME (run CI11) gave 13 passed, 0 failed in 24 min.
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
