@@ -107,9 +107,9 @@ from = ["u_cfg_cdc.ack", "u_cfg_cdc.copy_valid", "u_cfg_cdc.req"]
 reason = "four-phase handshake of the register set: req into the core, ack and the copy's valid flag back, each through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_cfg_cdc.in_reset"]
-reason = "the core's reset level, registered in clk and synchronized into cfg_clk so that a core reset republishes the register set"
+reason = "the core reset registered in clk, through its own two-stage synchronizer into cfg_clk as core_in_reset, read only by the register block's fetch decision: a core-register read made while the core is in reset answers zero without a fetch. A one-cycle core reset that the synchronizer misses does no harm, since a status copy taken in reset is zero"
 
 # SAMPLE_POS travels in holding_set[212:181], so the 32 new bits cross like the rest of the set
 [[crossing]]

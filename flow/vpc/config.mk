@@ -48,8 +48,9 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # Size each small-primitive region for the four-sample test: its trial synthesis
-# came to 183.7 um2 against 142.5 um2 for the pixel-center test (1.29 times), and
-# a further 10% of module padding allows for the change growing in the ECO.
+# came to 183.7 um2 against 142.5 um2 for the pixel-center test (1.29 times). The
+# factor set here, 1.45, is about 12% over 1.29, room for the change growing in
+# the ECO.
 export SMALLPRIM_PADDING = 1.45
 export PDN_TCL = $(VPC_FLOW_DIR)/pdn.tcl
 
