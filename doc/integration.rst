@@ -276,8 +276,9 @@ Registers
 
 The register port addresses 32-bit words with a 16-bit byte address, and
 bits 1 and 0 are ignored. Writes to read-only and unmapped addresses are
-acknowledged and ignored, and such reads return zero. A read of a settings
-register is answered by the configuration side alone. A read of STATUS or a
+ignored, and reads of unmapped addresses return zero. These accesses and a
+read of a settings register are answered by the configuration side alone, in
+the third ``cfg_clk`` cycle of the request. A read of STATUS or a
 counter fetches the core status and is acknowledged in the eighth
 ``cfg_clk`` cycle of the request, or up to two cycles later. A settings
 write waits for the core to take the set, as described under Resets.
@@ -297,9 +298,12 @@ Address     Register          Access  Reset       Contents
 ``0x001C``  ``SAMPLE_POS``    RO      0           Reserved, reads zero (RW in the ECO database,
                                                   see Late change)
 ``0x0020``  ``STATUS``        RO      0           [0] VTX_ERROR
-``0x0024``  ``PRIM_COUNT``    RO      0           Primitive entries issued
+``0x0024``  ``PRIM_COUNT``    RO      0           Valid primitive entries that have left their
+                                                  lane
 ``0x0028``  ``SETUP_COUNT``   RO      0           Primitives sent to setup
-``0x002C``  ``CLIP_COUNT``    RO      0           Primitives sent to the clipper
+``0x002C``  ``CLIP_COUNT``    RO      0           Primitives that have left their lane for the
+                                                  clip queue, counted before the clip port sends
+                                                  them
 ``0x0030``  ``REJECT_COUNT``  RO      0           Primitives rejected by their outcodes
 ``0x0034``  ``CULL_COUNT``    RO      0           Setup-bound primitives culled in a lane
 ==========  ================  ======  ==========  ===============================================

@@ -105,7 +105,8 @@ valid   release   Behaviour
 1       1         Primitive, then return slot0
 0       1         Release only: waits for slot0's ready bit alone, ignores
                   slot1 and slot2, reserves nothing and gets no tag
-0       0         Empty, ignored
+0       0         Empty, ignored, but it takes an issue slot like any other
+                  entry
 ======  ========  =============================================================
 
 Entries are processed strictly in order, the older entry of a transfer first.
@@ -136,6 +137,11 @@ A slot is returned once, after the entry with ``release`` set that names it
 as slot0 has left its lane, and only when no clip request that names the slot
 is still in the clip queue or in the clip port. The slot's ready bit is
 cleared in the cycle the credit is driven.
+
+A slot that may go is returned one cycle after a setup-bound primitive issued
+with its release entry would be on the setup bus, or four cycles after the
+second beat of the last clip request that names it, whichever is later,
+unless lower-numbered slots take both credits of that cycle.
 
 Setup output (east, ``clk``)
 ----------------------------
@@ -171,7 +177,9 @@ setup-bound primitive takes one credit at issue, and the block itself returns
 it if a lane culls the primitive. Setup returns one credit on
 ``setup_credit`` for each primitive that it has taken from the bus, at most
 two a cycle. Setup must be reset with the core and must never return a credit
-for a primitive that it did not receive.
+for a primitive that it did not receive. Two primitives a cycle need each
+credit back within five cycles of the cycle in which its primitive is on the
+bus.
 
 Clip requests (east, ``clk``)
 -----------------------------
@@ -186,8 +194,8 @@ Port                 Dir    Description
 ===================  =====  ==============================================================
 
 A beat transfers in each cycle in which ``clip_valid`` and ``clip_ready`` are
-both high. The block keeps ``clip_data`` steady while ``clip_valid`` is high
-and ``clip_ready`` is low. A request is a 62-bit record R sent as two beats,
+both high. The block keeps ``clip_valid`` high and ``clip_data`` steady until
+the beat transfers. A request is a 62-bit record R sent as two beats,
 the first carrying R[30:0] and the second R[61:31]:
 
 ============  ================================================================
@@ -246,17 +254,21 @@ following cycle. ``reg_ack`` is low while the configuration side is in reset.
 A write to a settings register is acknowledged once the core has taken the
 whole register set, so when ``reg_ack`` rises the new value applies to every
 vertex that enters the transform afterwards. A write that arrives while the
-core is in reset waits until the core has left reset and taken the set. A read of a settings register
-returns the configuration side's value at once. A read of a core register
-(STATUS and the counters) fetches a copy of the core status through a
-handshake of its own. The core copies all six words in one core cycle while
-traffic goes on, so the read leaves the register set alone and ``vtx_ready``
-is not affected. ``reg_ack`` is high in the eighth ``cfg_clk`` cycle in which
-``reg_req`` is high (the first cycle counts as one), or up to two cycles later
-when a synchronizer resolves late. A read made while the core is in reset
-returns zero. Writes to read-only and unmapped addresses are acknowledged and
-ignored, and reads of them return zero. Neither starts a handshake, so neither
-disturbs the core.
+core is in reset waits until the core has left reset and taken the set. A
+read of a core register (STATUS and the counters) fetches a copy of the core
+status through a handshake of its own. The core copies all six words in one
+core cycle while traffic goes on, so the read leaves the register set alone
+and ``vtx_ready`` is not affected. ``reg_ack`` is high in the eighth
+``cfg_clk`` cycle in which ``reg_req`` is high (the first cycle counts as
+one), or up to two cycles later when a synchronizer resolves late. A read
+made while the core is in reset returns zero.
+
+A read of a settings register returns the configuration side's value. Writes
+to read-only and unmapped addresses are ignored, and reads of unmapped
+addresses return zero. None of these starts a handshake, so none disturbs the
+core. A settings read, a read of an unmapped address, and a write to a
+read-only or unmapped address are acknowledged in the third ``cfg_clk`` cycle
+in which ``reg_req`` is high.
 
 Register map
 ~~~~~~~~~~~~
@@ -289,7 +301,7 @@ Register map
      - ``VP_OFFSET_Y``
      - RW
      - 0
-     - ``[23:0]`` viewport y offset, signed 16.8
+     - ``[23:0]`` viewport y offset, signed 16.8; ``[31:24]`` read zero
    * - ``0x0010``
      - ``GB_X``
      - RW
@@ -314,12 +326,12 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` VTX_ERROR, a vertex arrived for a ready slot; held until a core reset
+     - ``[0]`` VTX_ERROR, a vertex arrived for a ready slot; held until a core reset; ``[31:1]`` read zero
    * - ``0x0024``
      - ``PRIM_COUNT``
      - RO
      - 0
-     - Primitive entries issued (valid entries)
+     - Valid primitive entries that have left their lane
    * - ``0x0028``
      - ``SETUP_COUNT``
      - RO
@@ -329,7 +341,7 @@ Register map
      - ``CLIP_COUNT``
      - RO
      - 0
-     - Primitives sent to the clipper
+     - Primitives that have left their lane for the clip queue, counted before the clip port sends them
    * - ``0x0030``
      - ``REJECT_COUNT``
      - RO
@@ -359,15 +371,19 @@ ready bit is set                                    overwritten
 A primitive waits on a slot that a release is       Cannot happen with a conforming distributor; the
 about to return                                     release entry comes after every user of the slot
 Both lanes and the clip queue release in one        Each slot goes into the pending-release mask and
-cycle                                               is returned within a few cycles, two a cycle
+cycle                                               is returned as given under Slot release, at most
+                                                    two a cycle
 A setup-bound primitive releases a slot that an     The slot is held until that request's second
 older queued clip request names                     beat has transferred
 Clip-bound primitives in both lanes in one cycle    Both go into one clip-queue word and leave in tag
                                                     order, older first
-Register write during traffic                       ``vtx_ready`` falls until every accepted vertex
-                                                    has left the transform, the new set is taken,
-                                                    and ``vtx_ready`` rises again. Each vertex is
-                                                    transformed with one whole set
+Register write during traffic                       ``vtx_ready`` falls, the new set is taken once
+                                                    the vertex queue and the transform are empty,
+                                                    and ``vtx_ready`` rises again. A vertex accepted
+                                                    in the cycle before ``vtx_ready`` falls can
+                                                    still be in the port register then, and uses
+                                                    the new set. Each vertex is transformed with one
+                                                    whole set
 CULL_CTRL write during traffic                      Each primitive uses the value that held when it
                                                     issued
 Read of a core register during traffic              The core copies the six status words in one core
@@ -475,8 +491,9 @@ Writes and reads
 
 SAMPLE_POS behaves as the other settings registers. A write is acknowledged
 once the core has taken the whole register set, and ``vtx_ready`` is low
-while the transform empties. A read returns the configuration side's value at
-once and starts no handshake.
+while the transform empties. A read returns the configuration side's value in
+the third ``cfg_clk`` cycle of the request, as any settings read, and starts
+no handshake.
 
 Every primitive is judged with the SAMPLE_POS and CULL_CTRL of one register
 set, the set that held when it issued. Issue is in tag order across the
@@ -518,14 +535,14 @@ waits for ``reg_ack``                               and SAMPLE_POS returns to 0x
                                                     requester still holds ``reg_req``, so the write
                                                     is served again after the reset, as in the next
                                                     row, and acknowledged once
-SAMPLE_POS write offered in the first ``cfg_clk``   The write is served after one gap cycle. The
-cycle after a configuration reset ends              reset set is published eight cycles after the
-                                                    reset, so one take carries the reset values with
-                                                    the written SAMPLE_POS, and ``reg_ack`` follows
-                                                    it. A write that comes after that handshake has
-                                                    started gets a handshake of its own
-Read of SAMPLE_POS offered in the first             Returns 0x88888888 after one gap cycle, with no
-``cfg_clk`` cycle after a configuration reset ends  handshake
+SAMPLE_POS write offered in the first ``cfg_clk``   One take carries the reset values with the
+cycle after a configuration reset ends              written SAMPLE_POS, and ``reg_ack`` follows it.
+                                                    A settings write offered in the first four
+                                                    ``cfg_clk`` cycles after the reset ends shares
+                                                    that take, and a later one gets a handshake of
+                                                    its own
+Read of SAMPLE_POS offered in the first             Returns 0x88888888 in the third cycle, as any
+``cfg_clk`` cycle after a configuration reset ends  settings read, with no handshake
 SAMPLE_POS write waiting when a core reset ends,    If the write comes before the configuration side
 or offered in the first cycle after it              starts the post-reset publish, that take carries
                                                     it. Otherwise it waits for that take and gets its

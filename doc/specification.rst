@@ -131,9 +131,8 @@ behind the clip port, which carries one request every two cycles, counts as
 the clip interface's backpressure.
 
 Each row below is a number of register stages on the path. A vertex that
-transfers in cycle t is in the port register after the edge that ends cycle t,
-so a path of 25 stages shows its result in cycle t + 24, and the latency is
-24 cycles.
+transfers in cycle t is in the port register from cycle t + 1, so a path of
+25 stages shows its result in cycle t + 25, and the latency is 25 cycles.
 
 ============================================  ======
 Stage                                         Stages
@@ -145,17 +144,21 @@ Issue register, buffer read, lane register    3
 Edge differences, area products, classify     4
 Pack register, east port register             2
 Total                                         25
-Latency, last vertex in to setup out          24 cycles
+Latency, last vertex in to setup out          25 cycles
 Limit                                         28 cycles
 ============================================  ======
 
 The transform's eleven stages are the reciprocal (6), the divide (2), and
-the viewport multiply, snap and offset (3). The four spare cycles are kept
-for wire stages found in layout. When the
-index transfer comes last the latency is 23 cycles. A clip-bound primitive
-takes the same lane depth, then the queue bypass and the beat register, and
-its outcodes are looked up while the first beat is sent, so a lone request
-shows its first beat 24 cycles after its last vertex.
+the viewport multiply, snap and offset (3). The three spare cycles are kept
+for wire stages found in layout. The index path alone takes 13 cycles, so a
+primitive is out 25 cycles after its last vertex or 13 after its index
+transfer, whichever is later. A clip-bound primitive takes the same lane
+depth, then the queue bypass and the beat register, and its outcodes are
+looked up while the first beat is sent, so a lone request shows its first
+beat 25 cycles after its last vertex.
+
+Issue is in order, so a primitive also waits until every older entry has
+issued. These figures hold for a primitive that no older entry holds back.
 
 In a regular mesh each vertex serves six triangles, so two primitives a cycle
 need one vertex a cycle, which the transform gives. Sustaining two a cycle
@@ -344,8 +347,9 @@ reset takes effect with the gate otherwise closed.
 Group                       Flops       Gate enable
 ==========================  ==========  ==================================================
 Datapath stages (vertex     7,540       Stage valid
-queue read side, transform,
-each lane, output)
+queue read side,
+transform, each lane,
+output)
 Register-file write port    16 ports    The port's write enable (``wclk``)
 Register-file read port     16 ports    The port's read enable (``rclk``)
 Outcode table               128 x 5     Vertex set for that slot (``set_valid``, ``set_slot``)
@@ -442,7 +446,8 @@ Mirrored pair of copies       2 x 8.36 um + 12 um pin channel = 28.72 um
 Buffer band                   3 pairs x 28.72 um + 2 gaps x 2 um (halos) = 90.16 um
 Band between the buffer rows  core height - 2 x 33.6 um
 West and east regions         the rest of the width, shared by their units' area
-Small-primitive region        square of 1.45 x the test's area / 0.46
+Small-primitive region        square of 1.45 x the pixel-center test's area
+                              / 0.46, with 1.45 = 1.29 (four samples) x 1.124
 Pin pitch, east edge          core height / 742 pins, alternating M4 and M6
 ============================  =====================================================
 
@@ -466,13 +471,17 @@ East          Lane 0 north and lane 1 south with their small-primitive
               queue macro at the south-east corner, pins facing west; pins
 ============  ==============================================================
 
-Each ``vpc_smallprim`` has a soft region sized for the four-sample version of
-the late change: its trial synthesis came to 183.7 um2 against 142.5 um2 for
-the pixel-center test, 1.29 times, and 10% more is kept as module padding.
-The region is placed where global placement puts the test and stays open to
-other logic. Pins follow the interface order along each edge, north to south
-(vertex, clocks and scan, index, release, register on the west; setup, clip
-on the east), spread evenly and alternating between M4 and M6.
+Each ``vpc_smallprim`` is placed in an exclusive region (a fence), which
+keeps the unit's cells inside and every other cell out. The region is sized
+for the four-sample version of the late change, whose trial synthesis came to
+183.7 um2 against 142.5 um2 for the pixel-center test, 1.29 times. Its area
+is 1.45 times the pixel-center test's area at 46% utilization, which is about
+12% over the four-sample version's 1.29. The region is placed where global
+placement puts the test.
+
+Pins follow the interface order along each edge, north to south (vertex,
+clocks and scan, index, release, register on the west; setup, clip on the
+east), spread evenly and alternating between M4 and M6.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,7 +529,7 @@ After the late change, CULL_CTRL[4] culls a setup-bound primitive whose
 bounding box holds none of the four 4x MSAA sample positions of any pixel.
 The positions are programmable in SAMPLE_POS (Blackfish-VPC interface,
 section Sample positions). The test keeps its place in each lane and its two
-register stages, so the lane depth and the latency (24 cycles) do not change.
+register stages, so the lane depth and the latency (25 cycles) do not change.
 The change is built as an ECO on the frozen database, with the outline, the
 pins, the SRAM placement and the limits of the frozen design.
 

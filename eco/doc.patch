@@ -17,7 +17,7 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -304,12 +304,12 @@
+@@ -316,12 +316,12 @@
       - ``CULL_CTRL``
       - RW
       - 0
@@ -34,7 +34,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``0x0020``
       - ``STATUS``
       - RO
-@@ -424,24 +424,8 @@
+@@ -440,24 +440,8 @@
  ----------------
  
  SAMPLE_POS (``0x001C``) holds the four 4x MSAA sample positions that the
@@ -61,7 +61,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  ============  =====  =====  ===============================================
  Bits          Field  Reset  Description
-@@ -463,9 +447,10 @@
+@@ -479,9 +463,10 @@
  sample when the sample lies in its bounding box, bounds included. A sample
  exactly on an edge of the box therefore keeps the primitive.
  
@@ -87,7 +87,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Wrappers            ``vpc_rf_128x64``,      The only places where SRAMs, ICG cells and synchronizers are
                      ``vpc_rf_64x64``,       instantiated
                      ``vpc_rf_32x46``,
-@@ -256,12 +256,11 @@
+@@ -259,12 +259,11 @@
    a negative area is. A nonzero area that is not front-facing is back-facing.
  - The primitive is culled when CULL_CTRL[0] is set and it is back-facing, when
    CULL_CTRL[1] is set and it is front-facing, when CULL_CTRL[3] is set and the
@@ -105,7 +105,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Clocks, resets and configuration
  --------------------------------
-@@ -431,16 +430,17 @@
+@@ -522,16 +521,17 @@
  Port-register skew          30 ps        Port budgets count from the mean arrival
  ==========================  ===========  ==========================================
  
@@ -118,7 +118,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 -bounding box holds none of the four 4x MSAA sample positions of any pixel.
 -The positions are programmable in SAMPLE_POS (Blackfish-VPC interface,
 -section Sample positions). The test keeps its place in each lane and its two
--register stages, so the lane depth and the latency (24 cycles) do not change.
+-register stages, so the lane depth and the latency (25 cycles) do not change.
 -The change is built as an ECO on the frozen database, with the outline, the
 -pins, the SRAM placement and the limits of the frozen design.
 +CULL_CTRL[4] culls a setup-bound primitive whose bounding box holds none of
@@ -126,13 +126,13 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +programmable in SAMPLE_POS (Blackfish-VPC interface, section Sample
 +positions). The test replaced a pixel-center test after RTL freeze. It keeps
 +that test's place in each lane and its two register stages, so the lane depth
-+and the latency (24 cycles) are unchanged. It is built as an ECO on the
++and the latency (25 cycles) are unchanged. It is built as an ECO on the
 +frozen database, with the outline, the pins, the SRAM placement and the
 +limits of the frozen design.
  
  Sample rule
  ~~~~~~~~~~~
-@@ -509,15 +509,16 @@
+@@ -600,15 +600,16 @@
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
  SAMPLE_POS is a settings register in ``vpc_regs`` and crosses with the rest
@@ -155,7 +155,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  issues in cycle g reads the lane copy in cycle g + 5, which then holds what
  the shadow copy held in cycle g. Its CULL_CTRL and its sample positions
  therefore come from the set that held when it issued. This matters because
-@@ -550,7 +551,7 @@
+@@ -641,7 +642,7 @@
  low, and a core that still sees it high can take only the steady holding
  register. After the reset ends, the configuration side waits eight
  ``cfg_clk`` cycles and for the acknowledge to read low, then publishes the
@@ -164,7 +164,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The delay stages have a synchronous core reset. The shadow and lane copies
  have no reset, as the other shadow fields. After every core reset the
-@@ -665,15 +666,24 @@
+@@ -757,15 +758,24 @@
  Verification
  ~~~~~~~~~~~~
  
@@ -193,7 +193,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Axis test                  The second stage of one axis against the literal rule for every low
                             byte of min, every max[7:4], every s, D from 0 to 3 and q\ :sub:`a`
                             in {-32768, -2, -1, 0, 1, 32760}
-@@ -687,7 +697,13 @@
+@@ -779,7 +789,13 @@
  ``sample_switch``          SAMPLE_POS writes swept across issue so that primitives issue in the
                             cycle of the take and the one after, with forced scoreboard misses
                             in lane 0; configuration resets with CULL_CTRL[4] set, with and
