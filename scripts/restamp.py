@@ -28,7 +28,7 @@ STAGES = [
                "flow/lib/scan_stitch.tcl", "flow/lib/region_members.tcl", "flow/lib/padding.tcl",
                "flow/lib/dont_touch.tcl"], ["3_", "scan_chains"]),
     ("cts", ["flow/vpc/backend.mk", "flow/vpc/cts_pre.tcl", "flow/vpc/cts_post.tcl", "flow/lib/clock_tap.tcl",
-             "flow/lib/clock_leaves.tcl", "flow/lib/clock_points.tcl", "flow/lib/port_balance.tcl",
+             "flow/lib/clock_leaves.tcl", "flow/lib/clock_points.tcl", "flow/lib/port_balance.tcl", "flow/lib/register_tree.tcl",
              "flow/lib/scan_restitch.tcl"], ["4_"]),
     ("route", ["flow/vpc/grt_pre.tcl"], ["5_"]),
     ("finish", ["flow/vpc/final_pre.tcl"], ["6_"]),

@@ -137,10 +137,11 @@ dict for {name pins} $pins_by_inst {
 }
 set pins_by_inst [dict map {name pins} $pins_by_inst {lmap entry $pins {lindex $entry 0}}]
 
-# Pick each tap within 80 um by the branch delay that the last round measured,
-# counting 0.8 ps for each um between the tap and the macro
+# Pick each tap within 120 um by the branch delay that the last round measured,
+# counting 0.8 ps for each um between the tap and the macro. With the free register
+# tree brought forward, an 80 um reach left a macro 29 ps late (run G2's first tree).
 set per_um 0.8
-set reach_um 80
+set reach_um 120
 set macro_target [expr {$mean - $tap_lead_ps}]
 set kept {}
 for {set round 1} {$round <= 4} {incr round} {

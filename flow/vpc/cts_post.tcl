@@ -1,5 +1,9 @@
 # Blackfish-VPC clock tree hook, after the tree
 
+# Cut the free register tree's delay chain for its port registers
+source $::env(VPC_LIB_DIR)/register_tree.tcl
+vpc_align_register_trees
+
 # Hang the register files on the tree at an early tap
 source $::env(VPC_LIB_DIR)/clock_tap.tcl
 
