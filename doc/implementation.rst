@@ -161,7 +161,14 @@ Clock trees
 -----------
 
 The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` with clock wires
-estimated on M5 and routed on M4 and above. The register files are taken off
+estimated on M5 and routed on M4 and above. The tree builder puts the clock
+gates on the main tree and the free registers on a tree of their own
+(``clk_regs``), whose root it delays by a chain of buffers to meet the gated
+branches. That chain left the free tree's port registers late, up to 68.5 ps
+after the mean at SS in run G1, so the tree stage cuts it at the buffer that
+brings the latest of them about 5 ps ahead of the mean
+(flow/lib/register_tree.tcl). The taps that follow add load to this tree and
+make it a little later again. The register files are taken off
 the core clock while the tree is built, because the tree builder would
 otherwise give them a tree of their own that is early by a large and uneven
 amount. Each clock pin of a register file is driven by its port's gate, so
@@ -170,7 +177,8 @@ is then hung on the core tree by a ``BUFx12`` beside the tree buffer that it
 taps, whose wire runs to its two gates beside the clock pins, sized up to
 ``ICGx8DC`` for the 25 fF pin. The tap is chosen so that the mean of the two
 pins' clocks lands about 40 ps ahead of the registers' mean arrival at the
-slow corner (flow/lib/clock_tap.tcl). That lead gives the register files'
+slow corner, from any ungated tree buffer within 120 um
+(flow/lib/clock_tap.tcl). That lead gives the register files'
 write inputs the hold that they need without a long chain of hold buffers.
 
 The leaves hold at most 16 sinks within 30 um, so that the wire of a leaf

@@ -710,3 +710,43 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - n/a
+   * - G2T1
+     - working tree (register tree cut aimed at +10 ps, taps within 80 um), on G2's placement
+     - clock tree step: free tree's delay chain cut after 5 of 7 buffers (39.1 ps), port registers -15.0 to +23.6 ps after the port balance, one register file's taps 29.2 ps off target; 2,333 hold buffers; not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_1_1_tree.rst
+   * - G2
+     - 5c022cd
+     - release 1.1, frozen level from an empty build folder (``make place``, then ``make signoff-frozen NUM_CORES=8``): chain cut after 4 of 7 buffers (58.6 ps), port registers -19.6 to +18.4 ps at the tree step (estimate), taps within 7.9 ps, 554 + 317 hold buffers at the tree and global route; detailed route 2 h 24 min, 42.9 GB; GDS 3 h 48 min after the start; flow's final timing SS setup +11.5, hold +8.5, FF hold -4.3
+     - +11.5
+     - 0
+     - +8.5 (FF -4.3)
+     - 0 (875,453 um)
+     - 0 (24,658, 2,883, 1,921, 45, 4, 4 and 0 after the passes)
+     - 14,626.1 cells
+     - r21_release_1_1_tree.rst
+   * - G2S
+     - 5c022cd on G2
+     - ``make signoff-frozen`` (``SIGNOFF_FLAGS=--record``): SIGNOFF FAIL vpc, 27 groups passed, slack failed on one hold endpoint at FF (-5.1 ps, ``setup_credit[0]`` to ``u_out_pack/credit_port[0]``, func and shift); port skew 19.7 ps, clock slew 50.9 ps, crossings 8 of 8, power 143.1 mW, logic 35.3 (goals 6 of 6), IR 1.51%; runs/signoff.csv left at 1.0's record
+     - +11.5
+     - 0
+     - +7.1 (FF -5.1)
+     - 0
+     - 0
+     - 14,626.1 cells
+     - r21_release_1_1_tree.rst
+   * - G2R
+     - 5c022cd on G2
+     - the repair round that ``make signoff-frozen`` started on G2S's miss: 5 hold and 6 slew buffers, fast hold -5.1 to +7.8 ps by its own timing; its route stopped with the session
+     - +11.5
+     - 0
+     - +24.5 (FF +7.8)
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_1_1_tree.rst

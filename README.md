@@ -59,23 +59,39 @@ register files' typical-only model are estimates.
 | Total (goal at most 160) | 203.8 | 142.9 |
 
 The 1.0 column is the power group of a sign-off run of 91684bb, whose total
-equals F11S's recorded 203.762 mW. runs/vpc_g1_final.png is G1's finished
-level, drawn as the picture above. The sign-off run of G1 (G1S, `make signoff`) ended SIGNOFF FAIL vpc with 26
-groups passed: two hold endpoints miss by 3.5 ps at FF, which the scripted
-repair round mends (7 buffers, +5.7 ps by its own timing, run G1R, stopped in
-its route), and 11 port registers of the vertex, index, clip and credit
-ports lie up to 68.5 ps behind the clock mean at SS (limit 44.4 ps in the
-command, 30 ps in the specification), since the tree step only delayed
-early port registers. A first fix, moving each late port register onto the
-ungated tree net nearest the mean (trial PB1 on G1's placement), widened the
-range from -19.0/+59.1 to -37.1/+71.4 ps and was not kept, nor were moving
-them one level up (PB2) or upsizing the slow tree buffers (PB3). The late
-registers hang on the tree builder's separate register tree, whose root it
-delays by seven buffers to meet the main tree, which now carries the 492
-gates. The port skew stays open, and the level is to be built again from
-its clock tree once it is mended. The late change on it, the views and the release runs have not
-run yet (runs/r20_release_1_1_trial.rst). `.ci/run` on a clean clone of
-09e4f91 with an empty HOME (run CI11) gave 13 passed, 0 failed in 24 min.
+equals F11S's recorded 203.762 mW. G1's sign-off run (G1S) failed on port
+skew: 11 port registers were up to 68.5 ps behind the clock mean at SS,
+all on the tree builder's separate tree for the free registers, whose root
+it delays by a chain of buffers to meet the main tree's 492 gates. The tree
+step now cuts that chain before the register-file taps
+(flow/lib/register_tree.tcl, runs/r21_release_1_1_tree.rst).
+
+The frozen level was built again as run G2 (commit 5c022cd, from an empty
+build folder, GDS 3 h 48 min at 8 threads, 0 route violations), and its
+sign-off run G2S (`make signoff-frozen`) ended **SIGNOFF FAIL vpc** with 27
+groups passed. Port skew is 19.7 ps (G1S 68.5), the crossings pass with the
+core's in-reset level listed as a synchronizer, and the power goals hold
+(143.1 mW, logic 35.3 mW, estimates). One hold endpoint misses by 5.1 ps at
+FF, the setup credit input into `u_out_pack/credit_port[0]`. The scripted
+repair round mends it by its own timing (run G2R: 5 hold and 6 slew
+buffers, +7.8 ps), but its route was stopped with the session, so release
+1.1 is not signed off. The late change on G2, the views and the release
+runs have not run. runs/vpc_g2_final.png is G2's finished level, drawn as
+the picture above.
+
+| Target (frozen level) | Required | G1S (ceb3cfd) | G2S (5c022cd) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL, 26 groups passed | FAIL, 27 groups passed (slack failed) |
+| Setup, SS / TT / FF | >= 0 | +12.6 / +198.8 / +252.3 ps | +11.5 / +212.3 / +263.6 ps |
+| Hold, SS / TT / FF | >= 0 | +6.5 / +1.1 / -3.5 ps | +7.1 / +3.6 / -5.1 ps (1 endpoint) |
+| Port registers against the clock mean | 30 ps (command: 44.4) | 68.5 ps | 19.7 ps |
+| Clock-pin slew at TT | <= 60 ps | 54.9 ps | 50.9 ps |
+| Power, logic (estimate) | <= 160, <= 36 mW | 142.9, 35.1 mW | 143.1, 35.3 mW |
+| Static IR (estimate) | <= 3% | 1.51% | 1.51% |
+| Routing, DRC, LVS, equivalence, gate-level simulation, crossings, mutants | pass | pass | pass |
+
+`.ci/run` on a clean clone of 09e4f91 with an empty HOME (run CI11) gave 13
+passed, 0 failed in 24 min.
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
@@ -180,11 +196,18 @@ margin of the limit.
 
 ### Open
 
-- Release 1.1: the port-register skew of G1's tree (68.5 ps at SS against
-  44.4 in the command and 30 in the specification), then the frozen level
-  from its tree, its sign-off and repair round, the late change on it
-  (renewed patch, its power goal: 0.8 mW of margin on G1's figures), both
-  levels' views and own checks, and `make release`.
+- Release 1.1: the repair round on G2 (G2R) to route and judge, then the
+  late change on it (renewed patch, its power goal: 0.7 mW of margin on
+  G2S's figures), both levels' views and own checks, and `make release`.
+  runs/signoff.csv keeps release 1.0's record until a 1.1 run passes.
+- The late change's configuration (signoff/vpc_eco.toml) lists the core's
+  in-reset level as a synchronizer too; no sign-off run of the late change
+  has judged it yet.
+- The bench's latency figure (at most 24 cycles) is one under the 25 cycles
+  that the specification's rule gives for a primitive held by its last
+  vertex on an idle block. Whether the bench counts one cycle less than the
+  rule, or no run holds a primitive by its last vertex on an idle block, has
+  not been traced.
 - Release 1.1 keeps release 1.0's outline, which its netlist fills to 44.67%
   at floorplan, below the 46% that sized the outline at RTL freeze.
 - The three register-file wrappers repeat the same two port gates; they stay
