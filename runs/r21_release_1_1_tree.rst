@@ -112,6 +112,7 @@ Repair round G2R (not finished)
 ``make signoff-frozen`` went on to the scripted repair round on G2S's
 parasitics: 5 hold buffers and 6 slew buffers, 11 cells added and 20 nets
 changed, fast hold -5.1 to +7.8 ps and slow setup +11.5 ps by its own
-timing. Its route of every signal net was stopped with the session, so
-its sign-off run has not run. The late change, the views and the release
+timing. Its route of every signal net was stopped in its detailed route, since
+it could not end within the session, and the machine went to a CI run; its
+sign-off run has not run. The late change, the views and the release
 runs have not run either.

@@ -742,7 +742,7 @@ were made between commits; their RTL is described in the record.
      - r21_release_1_1_tree.rst
    * - G2R
      - 5c022cd on G2
-     - the repair round that ``make signoff-frozen`` started on G2S's miss: 5 hold and 6 slew buffers, fast hold -5.1 to +7.8 ps by its own timing; its route stopped with the session
+     - the repair round that ``make signoff-frozen`` started on G2S's miss: 5 hold and 6 slew buffers, fast hold -5.1 to +7.8 ps by its own timing; its route stopped in detailed route, since it could not end within the session
      - +11.5
      - 0
      - +24.5 (FF +7.8)

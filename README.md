@@ -74,7 +74,7 @@ core's in-reset level listed as a synchronizer, and the power goals hold
 (143.1 mW, logic 35.3 mW, estimates). One hold endpoint misses by 5.1 ps at
 FF, the setup credit input into `u_out_pack/credit_port[0]`. The scripted
 repair round mends it by its own timing (run G2R: 5 hold and 6 slew
-buffers, +7.8 ps), but its route was stopped with the session, so release
+buffers, +7.8 ps), but its route was stopped, as it could not end within the session, so release
 1.1 is not signed off. The late change on G2, the views and the release
 runs have not run. runs/vpc_g2_final.png is G2's finished level, drawn as
 the picture above.
