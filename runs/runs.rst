@@ -750,3 +750,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r21_release_1_1_tree.rst
+   * - CI12
+     - 7d283ab
+     - ``.ci/run`` on a clean clone with an empty HOME, beside nothing else: 13 passed, 0 failed in 25 min 48 s (verification half 6 min, flow to global placement 24 min, floorplan check and its bad copies, ``signoff run --early``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

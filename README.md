@@ -90,8 +90,8 @@ the picture above.
 | Static IR (estimate) | <= 3% | 1.51% | 1.51% |
 | Routing, DRC, LVS, equivalence, gate-level simulation, crossings, mutants | pass | pass | pass |
 
-`.ci/run` on a clean clone of 09e4f91 with an empty HOME (run CI11) gave 13
-passed, 0 failed in 24 min.
+`.ci/run` on a clean clone of 7d283ab with an empty HOME (run CI12) gave 13
+passed, 0 failed in 25 min 48 s.
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
