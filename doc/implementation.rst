@@ -306,12 +306,20 @@ Late change round
 new build. It synthesizes the patched RTL (build/eco/src, from
 ``make eco-sources``) with the frozen synthesis into the variant
 ``lanes2_eco``, and lists the cells of the four changed units in both
-netlists. Yosys then proves, unit by unit, which flop data inputs and unit
-outputs keep their function with the flops cut (flow/lib/eco_cones.tcl).
-Each proven signal keeps its whole frozen cone, and only the others take the
-patched logic, because synthesis restructures logic that did not change and a
-match by structure alone would replace most of each test. The proof decides
-what is kept; the sign-off command's equivalence check judges the result.
+netlists. Yosys then proves, unit by unit, which flop data inputs, clock-gate
+enables and unit outputs keep their function with the flops cut
+(flow/lib/eco_cones.tcl). Each proven signal keeps its whole frozen cone, and
+only the others take the patched logic, because synthesis restructures logic
+that did not change and a match by structure alone would replace most of each
+test. The proof decides what is kept; the sign-off command's equivalence check
+judges the result. A clock gate is kept by its name, as a flop is, since the
+built tree hangs a branch on its gated clock: a new flop on that clock goes on
+a leaf of that branch, and an enable whose function changed is rewired to the
+patched logic. The round stops where the patched netlist adds or drops a clock
+gate in a changed unit. (Release 1.1's two gates in ``u_cfg_cdc``, for the
+taken register set and the status copy, are the first in a changed unit; the
+round without this rule found no routed net for the gated clock of the new
+``sample_pos`` flops and stopped with a Tcl error.)
 
 flow/lib/eco.tcl then removes the frozen cells that no patched cell replaces,
 creates the new ones (flops as scan flops), places them in each lane's
@@ -327,7 +335,10 @@ So the kept nets whose slew at the start level comes within the slew margin
 (20%) of the limit at any loaded corner are opened to slew repair as well,
 with their drivers held and their loads freed for the buffering only, so that
 repair buffers them and resizes no start cell outside the changed units (the
-dry round on F8 opened four such nets and buffered all four). Each new cell
+dry round on F8 opened four such nets and buffered all four). The nets and
+their loads are held again before timing repair: on G2, hold repair took the
+opened net ``u_xform/_00622_`` for its own, found every load within its margin
+held, and stopped with RSZ-3009. Each new cell
 and net takes a name that no cell or net of the level has, because the
 netlist written from the database declares both in one name space: E8's
 round gave 281 nets the name of a new cell (its clock leaf buffers, and cells

@@ -246,12 +246,20 @@ proc eco_key {function inputs} {
 # Key every frozen unit cell that may be kept
 set old_by_key [dict create]
 set old_flops [dict create]
+set old_gates [dict create]
 dict for {name unit} $old_insts {
   set inst [$block findInst $name]
   set function [eco_function [[$inst getMaster] getName]]
   if {$function in {SDFH DFFHQN}} {
     dict set old_flops $name $inst
     set old_flop_d($name) [eco_identity [[$inst findITerm D] getNet]]
+    continue
+  }
+  # A clock gate is kept by its name, like a flop, since its gated clock feeds a
+  # branch of the built tree
+  if {$function eq "ICG"} {
+    dict set old_gates $name $inst
+    set old_gate_ena($name) [eco_identity [[$inst findITerm ENA] getNet]]
     continue
   }
   if {[string match TIE* $function]} {
@@ -331,7 +339,8 @@ proc eco_pin_net {inst mterm} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-# Read the proof of which flop inputs and unit outputs keep their function
+# Read the proof of which flop inputs, clock-gate enables and unit outputs keep their
+# function
 set port_key [dict create]
 set handle [open $::env(VPC_ECO_CONES)/ports.txt]
 while {[gets $handle line] >= 0} {
@@ -343,12 +352,12 @@ set status [read $handle]
 close $handle
 set proven [dict create]
 dict for {name key} $port_key {
-  if {[regexp {^[do]_} $name]} {
+  if {[regexp {^[deo]_} $name]} {
     dict set proven $key 1
   }
 }
 set compared [dict size $proven]
-set unproven [regexp -all -inline {Unproven \$equiv \S+ \\([do]_[0-9]+)_gold} $status]
+set unproven [regexp -all -inline {Unproven \$equiv \S+ \\([deo]_[0-9]+)_gold} $status]
 foreach {line name} $unproven {
   dict unset proven [dict get $port_key $name]
 }
@@ -398,10 +407,16 @@ dict for {key flag} $proven {
     eco_fix_cone [[[$block findInst $name] findITerm D] getNet]
     continue
   }
+  if {[string match e:* $key]} {
+    eco_fix_cone [[[$block findInst $name] findITerm ENA] getNet]
+    continue
+  }
+  # From the loads outside the units and from the unit's own driver, since the flow
+  # may have removed or rebuffered the load that the frozen netlist names
   lassign [dict get $old_nets $name] pins ports
   foreach pin $pins {
     lassign $pin inst mterm io unit
-    if {$unit eq "" && $io eq "INPUT"} {
+    if {($unit eq "" && $io eq "INPUT") || ($unit ne "" && $io eq "OUTPUT")} {
       eco_fix_cone [eco_pin_net $inst $mterm]
     }
   }
@@ -432,6 +447,8 @@ dict for {name cell} $new_cells {
   lassign $cell master unit pins
   if {[string match DFFHQN* $master] && ![dict exists $proven "d:$name"]} {
     lappend queue [dict get $pins D]
+  } elseif {[string match ICG* $master] && ![dict exists $proven "e:$name"]} {
+    lappend queue [dict get $pins ENA]
   }
 }
 set needed [dict create]
@@ -651,6 +668,18 @@ dict for {name cell} $new_cells {
     continue
   }
   set group [eco_output_group $name]
+  if {$function eq "ICG"} {
+    if {![dict exists $old_gates $name]} {
+      puts "eco: FAIL, the patched netlist adds the clock gate $name, and the round hangs no tree branch on a new gate"
+      exit 1
+    }
+    set inst [dict get $old_gates $name]
+    dict set matched $name $inst
+    dict set taken $name 1
+    dict set group_identity $group "old:$name/GCLK"
+    set identity_net(old:$name/GCLK) [eco_output_net [$inst findITerm GCLK]]
+    continue
+  }
   if {$function eq "DFFHQN"} {
     if {[dict exists $old_flops $name]} {
       dict set matched $name [dict get $old_flops $name]
@@ -709,6 +738,12 @@ while {[llength $pending]} {
     exit 1
   }
   set pending $waiting
+}
+dict for {name inst} $old_gates {
+  if {![dict exists $matched $name]} {
+    puts "eco: FAIL, the patched netlist drops the clock gate $name, whose branch of the built tree the round would leave open"
+    exit 1
+  }
 }
 eco_step "kept [dict size $matched] frozen unit cells"
 
@@ -863,18 +898,27 @@ set data_rewired 0
 dict for {name cell} $new_cells {
   lassign $cell master unit pins inst
   if {$inst eq ""} {
-    if {![dict exists $matched $name] || ![string match DFFHQN* $master] || [dict exists $proven "d:$name"]} {
+    if {![dict exists $matched $name]} {
       continue
     }
-    set group [eco_find [dict get $pins D]]
-    if {[dict get $group_identity $group] eq $old_flop_d($name)} {
+    if {[string match DFFHQN* $master] && ![dict exists $proven "d:$name"]} {
+      set pin D
+      set old_identity $old_flop_d($name)
+    } elseif {[string match ICG* $master] && ![dict exists $proven "e:$name"]} {
+      set pin ENA
+      set old_identity $old_gate_ena($name)
+    } else {
+      continue
+    }
+    set group [eco_find [dict get $pins $pin]]
+    if {[dict get $group_identity $group] eq $old_identity} {
       continue
     }
     set inst [dict get $matched $name]
-    set iterm [$inst findITerm D]
+    set iterm [$inst findITerm $pin]
     eco_touch [$iterm getNet]
     $iterm disconnect
-    set pins [list D [dict get $pins D]]
+    set pins [list $pin [dict get $pins $pin]]
     incr data_rewired
   }
   dict for {pin net} $pins {
@@ -897,7 +941,7 @@ dict for {name unit} $created_unit {
   dict incr created_by_unit $unit
 }
 eco_step "created [llength $created] cells ([join [lmap {unit count} $created_by_unit {string cat $unit " " $count}] {, }]),\
-  $ties tie cells among them; rewired the data input of $data_rewired kept flops, moved the loads of $merged nets"
+  $ties tie cells among them; rewired the data or enable input of $data_rewired kept flops and clock gates, moved the loads of $merged nets"
 
 # Find each unit's region, if it has one
 set unit_region [dict create]
@@ -1365,14 +1409,53 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] changed nets open to repair"
 
+# Start cells outside the changed units that sit on a changed net keep their master
+# and place, as [frozen] has it. Those that drive changed nets and read none are
+# held through every repair, so that their nets are buffered and they are not
+# resized. The others are held through setup repair only, which could resize them:
+# slew and hold repair move a load behind a new buffer and stop with RSZ-3006 or
+# RSZ-3009 where a load is held (on G2, the scan enable's net with a held flop on
+# it). On G2, slew repair had resized six edge drivers of lane 1 and setup repair
+# had swapped one inverter's Vt. The round's end fails on any start cell outside
+# the changed units that it changed.
+set outside_drivers {}
+set outside_loads {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || ![dict exists $start_cells $name] || [round_unit_of $unit_paths $name] ne ""} {
+    continue
+  }
+  set drives 0
+  set reads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $changed [$net getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set drives 1
+    } else {
+      set reads 1
+    }
+  }
+  if {$drives && !$reads} {
+    $inst setDoNotTouch 1
+    lappend outside_drivers $inst
+  } else {
+    lappend outside_loads $inst
+  }
+}
+puts "eco: [llength $outside_drivers] start cells outside the changed units only drive changed nets and are held,\
+  [llength $outside_loads] more read them"
+
 # The route after the round lays every signal net again, so a kept net's extracted
 # slew holds only roughly: on F8 the worst pin, u_assembly/_26284_/A2 at 77 loads,
 # read 314.8 ps at FF against 320 and 332.4 ps on the rerouted E8. Kept nets whose
 # slew at the start level, at any loaded corner, comes within the slew margin of its
 # limit are opened to slew repair too, with their drivers held, so that repair
 # buffers them and resizes no start cell. Their loads are freed for the buffering
-# only (a held load cannot be moved to a new buffer) and held again before timing
-# repair, which could resize them.
+# only (a held load cannot be moved to a new buffer), and loads and nets are held
+# again before timing repair, which could resize them.
 proc eco_slew_report {} {
   sta::redirect_string_begin
   report_check_types -max_slew
@@ -1426,15 +1509,48 @@ puts "eco: slew limit $slew_limit, $near_pins pins over [format %.1f $slew_near]
   [lrange [dict keys $near_nets] 0 9]"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The opened nets are held again too: timing repair would take one as its own, and
+# hold repair stops with RSZ-3009 on a net whose loads within the margin are all
+# held (on G2, u_xform/_00622_, with u_xform/_35502_/A at +4.9 ps at FF)
 foreach inst $near_loads {
   $inst setDoNotTouch 1
 }
+dict for {name _} $near_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+# A start cell outside the changed units that reads a changed net is left free for
+# the buffering, and slew repair may resize it all the same (on G2, the buffer
+# place31644 between the register block and the crossing). It goes back to its
+# start master and place, held, and slew repair runs again around it.
+set reverted {}
+foreach inst $outside_loads {
+  lassign [dict get $start_cells [$inst getName]] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend reverted "[$inst getName] [[$inst getMaster] getName] -> $master"
+    $inst swapMaster [$db findMaster $master]
+    $inst setLocation {*}$location
+    $inst setDoNotTouch 1
+  }
+}
+if {[llength $reverted]} {
+  puts "eco: slew repair resized [llength $reverted] start cells outside the changed units, put back and held: [join $reverted {, }]"
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  foreach inst $outside_loads {
+    $inst setDoNotTouch 0
+  }
+}
+foreach inst $outside_loads {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(VPC_ECO_SETUP_MARGIN) -skip_buffer_removal
+foreach inst $outside_loads {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $::env(VPC_ECO_HOLD_MARGIN) -skip_buffer_removal
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-foreach inst $held_insts {
+foreach inst [concat $held_insts $outside_drivers] {
   $inst setDoNotTouch 0
 }
 round_slack eco repair
@@ -1602,6 +1718,13 @@ if {$dry} {
   write_db $::env(OBJECTS_DIR)/eco_dry.odb
   eco_step "dry run, stopped before writing the level, database in $::env(OBJECTS_DIR)/eco_dry.odb"
   exit 0
+}
+
+# A start cell outside the changed units that the round changed would fail [frozen]
+set other [dict get $fates other]
+if {[dict get $other removed] + [dict get $other replaced] + [dict get $other moved]} {
+  puts "eco: FAIL, the round changed start cells outside the changed units, which \[frozen\] keeps"
+  exit 1
 }
 
 # The flow's own route stages run from here (make eco-layout), with the global

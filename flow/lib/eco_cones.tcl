@@ -1,11 +1,13 @@
 # ECO cone netlists
 
 # Write the logic of the ECO's units, frozen and patched, as two modules with the
-# same ports, so that Yosys can prove which flop data inputs and unit outputs keep
-# their function. Each flop is cut: its output is a module input (q_N) and its data
-# input a module output (d_N). Nets driven from outside the units are inputs (i_N)
-# and nets that leave them are outputs (o_N). Every port is named by index, and
-# VPC_ECO_CONES/ports.txt maps the indices back to flops and nets.
+# same ports, so that Yosys can prove which flop data inputs, clock-gate enables and
+# unit outputs keep their function. Each flop is cut: its output is a module input
+# (q_N) and its data input a module output (d_N). A clock gate's enable is a module
+# output too (e_N); its gated clock reaches only flop clock pins, which no cone
+# reads. Nets driven from outside the units are inputs (i_N) and nets that leave
+# them are outputs (o_N). Every port is named by index, and VPC_ECO_CONES/ports.txt
+# maps the indices back to flops, clock gates and nets.
 
 source $::env(VPC_LIB_DIR)/round.tcl
 round_require_env "eco cones" {VPC_ECO_OLD_UNITS VPC_ECO_NEW_UNITS VPC_ECO_CONES}
@@ -22,6 +24,8 @@ proc cone_signals {cells nets} {
     if {[string match DFFHQN* $master]} {
       dict set source [dict get $pins QN] "q:$name"
       dict set leaves "d:$name" [dict get $pins D]
+    } elseif {[string match ICG* $master]} {
+      dict set leaves "e:$name" [dict get $pins ENA]
     } elseif {[string match TIEHI* $master]} {
       dict set source [dict get $pins H] "1'b1"
     } elseif {[string match TIELO* $master]} {
@@ -104,7 +108,7 @@ proc cone_write {file cells leaves} {
   set index 0
   dict for {name cell} $cells {
     lassign $cell master unit pins
-    if {[string match DFFHQN* $master] || [string match TIE* $master]} {
+    if {[string match DFFHQN* $master] || [string match ICG* $master] || [string match TIE* $master]} {
       continue
     }
     set connections {}
