@@ -61,8 +61,11 @@ signoff-frozen:
 	$(MAKE) --no-print-directory signoff-run; \
 	if python3 scripts/needs_repair.py $(FULL_OUT)/report.json; then \
 	  variant=$(REPAIR_VARIANT); out=$(REPAIR_OUT); \
-	  $(MAKE) --no-print-directory repair || failed="$$failed repair"; \
-	  $(MAKE) --no-print-directory repair-signoff || failed="$$failed repair-signoff"; \
+	  if $(MAKE) --no-print-directory repair; then \
+	    $(MAKE) --no-print-directory repair-signoff || failed="$$failed repair-signoff"; \
+	  else \
+	    failed="$$failed repair"; \
+	  fi; \
 	elif ! grep -q '"verdict": "PASS"' $(FULL_OUT)/report.json; then \
 	  failed="$$failed signoff-run"; \
 	fi; \
@@ -78,14 +81,19 @@ ECO_BENCH_TARGETS = BENCH_DESIGN=eco/design.json BENCH_LIMITS=signoff/vpc_eco.li
 # The late change on the signed-off level, its sign-off (with Vt swaps in place and a
 # second sign-off run where the first finds setup, hold, slew or load misses: the
 # late change takes no repair round, which would add cells and wires), the SRAM
-# placement against the frozen level, and the own checks that judge a routed database
+# placement against the frozen level, and the own checks that judge a routed database.
+# A second sign-off run follows only swaps that ran, since a run empties its folder and
+# a failed run keeps no key: after E13S, whose swaps stopped, the same run began again.
 signoff-eco:
 	$(MAKE) --no-print-directory eco
 	failed=""; \
 	$(MAKE) --no-print-directory eco-signoff; \
 	if python3 scripts/needs_repair.py $(ECO_OUT)/report.json; then \
-	  $(MAKE) --no-print-directory eco-vt || failed="$$failed eco-vt"; \
-	  $(MAKE) --no-print-directory eco-signoff; \
+	  if $(MAKE) --no-print-directory eco-vt; then \
+	    $(MAKE) --no-print-directory eco-signoff; \
+	  else \
+	    failed="$$failed eco-vt"; \
+	  fi; \
 	fi; \
 	grep -q '"verdict": "PASS"' $(ECO_OUT)/report.json || failed="$$failed eco-signoff"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \

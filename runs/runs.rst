@@ -760,3 +760,33 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - n/a
+   * - E13
+     - edbcb69 on G2
+     - the late change on G2 (``make signoff-eco NUM_CORES=8 ECO_SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``), after six tries that stopped at four causes in the round: 2,598 cells added, 1,306 removed, 3 resized, start cells outside the changed units unchanged; round's own fast hold -10.6 ps (estimate); global route 902,864 um; detailed route 1 h 41 min at 12 threads, 45.5 GB, 26,325 violations after the first pass
+     - +11.5 (round)
+     - 0
+     - +13.1 (FF -10.6, round)
+     - 0 (902,864 um)
+     - 0 (26,325, 3,716, 2,764, 189, 36, 25, 20, 7 and 0 after the passes)
+     - 14,819.4 cells
+     - r22_late_change_on_g2.rst
+   * - E13S
+     - edbcb69 on E13
+     - sign-off command on E13 with ``--record`` (21 min 32 s): SIGNOFF FAIL vpc_eco, 26 groups passed; slack (setup SS -6.7 ps on 2 endpoints into ``u_xform/u_recip``, hold FF -2.7 ps at ``u_out_pack/credit_port[0]``), electrical (24 pins of ``u_assembly/net29877`` over 320 ps at FF, worst 325.9) and frozen (``u_cfg_cdc/*`` matches no change) failed; crossings 8 of 8, power 143.5 mW, logic 35.7 (goals 9 of 9); runs/signoff.csv left at 1.0's record. The Vt round after it stopped on a name lookup, and the sign-off that ``make signoff-eco`` then began again emptied E13S's folder, so its figures come from its console output and recorded rows
+     - -6.7
+     - -7.7
+     - FF -2.7
+     - 0
+     - 0
+     - 14,819.4 cells
+     - r22_late_change_on_g2.rst
+   * - E13F
+     - working tree after edbcb69, on E13
+     - ``signoff run signoff/vpc_eco.toml -D frozen=lanes2 --only frozen``, with ``u_cfg_cdc/*`` dropped from the exceptions: PASS frozen, 5 of 5 items, 1,307 changes allowed by the exceptions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_late_change_on_g2.rst

@@ -26,10 +26,8 @@ except = [
   "g_lane[1].u_lane/u_smallprim/*",
   # Write decode, request sequencer and read data of the register block, which now take word 7
   "u_regs/*",
-  # Crossing cells beside the 101 new holding, shadow, delay and lane copy flops
-  "u_cfg_cdc/*",
 ]
-reason = "the late change replaces the second stage of both small-primitive tests and adds SAMPLE_POS to the register block and the register crossing, so cells of these four instances are removed, replaced or moved when the new cells are placed beside them; every other start cell keeps its place"
+reason = "the late change replaces the second stage of both small-primitive tests and adds SAMPLE_POS to the register block, so cells of these three instances are removed, replaced or moved when the new cells are placed beside them; the register crossing only gains its 101 new flops and their logic beside cells that keep their place, and every other start cell keeps its place too"
 
 # Own behavioural models: the kit's fakeregfile models have other ports than its LEF
 [[macro]]

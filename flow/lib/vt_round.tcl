@@ -61,17 +61,13 @@ foreach line [split $text "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
     if {$pin ne ""} {
-      lappend nets [get_full_name [get_nets -of_objects $pin]]
+      lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
     }
   }
 }
 set swapped 0
 set block [ord::get_db_block]
-foreach net_name [lsort -unique $nets] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    continue
-  }
+foreach net [lsort -unique $nets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -103,12 +99,14 @@ proc vt_swap_paths {} {
       if {$cell eq ""} {
         continue
       }
-      # Leave the clock network alone: a swap there moves the arrival at every sink
-      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      # Leave the clock network alone: a swap there moves the arrival at every sink.
+      # Database objects are found from the timing ones, since a name with brackets
+      # is escaped in the database and not in the timer (findInst gave NULL in E13).
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      if {![vt_free [[ord::get_db_block] findInst [get_full_name $cell]]]} {
+      if {![vt_free [sta::sta_to_db_inst $cell]]} {
         continue
       }
       set master [get_property [get_lib_cells -of_objects $cell] name]
@@ -139,7 +137,7 @@ proc vt_swap_hold {room} {
         continue
       }
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || ![vt_free [[ord::get_db_block] findInst [get_full_name $cell]]]} {
+      if {$cell eq "" || ![vt_free [sta::sta_to_db_inst $cell]]} {
         continue
       }
       if {[get_property $pin slack_max] < $room} {

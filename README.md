@@ -75,9 +75,27 @@ core's in-reset level listed as a synchronizer, and the power goals hold
 FF, the setup credit input into `u_out_pack/credit_port[0]`. The scripted
 repair round mends it by its own timing (run G2R: 5 hold and 6 slew
 buffers, +7.8 ps), but its route was stopped, as it could not end within the session, so release
-1.1 is not signed off. The late change on G2, the views and the release
-runs have not run. runs/vpc_g2_final.png is G2's finished level, drawn as
-the picture above.
+1.1 is not signed off. runs/vpc_g2_final.png is G2's finished level, drawn
+as the picture above.
+
+The late change was taken onto G2 as run E13 (commit edbcb69) to judge its
+configuration on a level of 1.1. The round needed four fixes for a level
+with clock gates in a changed unit, and it now fails on any start cell
+outside the changed units that it changes (runs/r22_late_change_on_g2.rst).
+Its detailed route was clean after nine passes. The sign-off run E13S
+(`make signoff-eco`) ended **SIGNOFF FAIL vpc_eco** with 26 groups passed.
+The crossings pass 8 of 8 with the core's in-reset level as a
+synchronizer, and the power goals hold (143.5 mW, logic 35.7 mW,
+estimates). Three groups failed. Slack missed setup at SS by 6.7 ps on two
+endpoints from `u_vtx_queue` into `u_xform/u_recip`, and hold at FF by 2.7
+ps on G2's endpoint `u_out_pack/credit_port[0]`. Electrical found 24 pins
+over the slew limit at FF, up to 325.9 ps against 320 ps, on the kept net
+`u_assembly/net29877` (88 loads). Frozen
+found `u_cfg_cdc/*` excepted but unchanged, because the round now keeps
+every start cell of the crossing. The exception is dropped, and a run of the
+frozen group alone on E13 (E13F) passes. The Vt round that followed E13S
+stopped on a name lookup and has been mended, but it has not run again, and
+the views and release runs have not run.
 
 | Target (frozen level) | Required | G1S (ceb3cfd) | G2S (5c022cd) |
 |---|---|---|---|
@@ -89,6 +107,17 @@ the picture above.
 | Power, logic (estimate) | <= 160, <= 36 mW | 142.9, 35.1 mW | 143.1, 35.3 mW |
 | Static IR (estimate) | <= 3% | 1.51% | 1.51% |
 | Routing, DRC, LVS, equivalence, gate-level simulation, crossings, mutants | pass | pass | pass |
+
+| Target (late change) | Required | E11S (1.0, 53f767f) | E13S (edbcb69, on G2) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 groups | FAIL, 26 groups passed (slack, electrical, frozen failed) |
+| Setup at SS, hold at FF | >= 0 | +13.6, +4.0 ps | -6.7 ps (2 endpoints), -2.7 ps (1 endpoint) |
+| Slew and load | Liberty and SDC limits | 0 pins over | 24 pins over at FF, worst 325.9 ps (limit 320) |
+| Crossings | pass | pass | 8 of 8, in-reset level as a synchronizer |
+| Power, logic (estimate) | <= 160, <= 36 mW | 204.2 mW | 143.5, 35.7 mW |
+| Round: cells added, removed, resized | <= 3,150, 1,320, 105 | 2,525, 1,307, 7 | 2,598, 1,306, 3 |
+| Start cells outside the changed units | unchanged | unchanged | unchanged (frozen fails only on the unneeded `u_cfg_cdc/*`; E13F passes without it) |
+| Detailed route | clean | 0 after 8 passes, 1 h 31 min at 12 threads | 0 after 9 passes, 1 h 41 min at 12 threads, 45.5 GB |
 
 `.ci/run` on a clean clone of 7d283ab with an empty HOME (run CI12) gave 13
 passed, 0 failed in 25 min 48 s.
@@ -197,33 +226,50 @@ margin of the limit.
 ### Open
 
 - Release 1.1: the repair round on G2 (G2R) to route and judge, then the
-  late change on it (renewed patch, its power goal: 0.7 mW of margin on
-  G2S's figures), both levels' views and own checks, and `make release`.
+  late change on it, both levels' views and own checks, and `make release`.
   runs/signoff.csv keeps release 1.0's record until a 1.1 run passes.
-- The late change's configuration (signoff/vpc_eco.toml) lists the core's
-  in-reset level as a synchronizer too; no sign-off run of the late change
-  has judged it yet.
+- The late change on a 1.1 level (E13S) misses three things outside the
+  changed units, where neither the round nor `make eco-vt` may change a
+  start cell. The kept net `u_assembly/net29877` (88 loads, driven by the
+  start buffer `place29879`) reaches 325.9 ps at FF after the reroute, and
+  the round's slew repair did not buffer it. Setup at SS misses by
+  6.7 ps from `u_vtx_queue` into `u_xform/u_recip`, and G2's own hold miss
+  at `u_out_pack/credit_port[0]` stays (-2.7 ps). The round's own repair
+  also leaves scan-input hold in `u_cfg_cdc` at -10.6 ps by its estimate,
+  which the routed level did not show.
 - The bench's latency figure (at most 24 cycles) is one under the 25 cycles
-  that the specification's rule gives for a primitive held by its last
-  vertex on an idle block. Whether the bench counts one cycle less than the
-  rule, or no run holds a primitive by its last vertex on an idle block, has
-  not been traced.
+  that the specification gives for a primitive held by its last vertex on
+  an idle block, because no timed bench pass has such a primitive. The bench
+  offers an index transfer only after every vertex that it names has been
+  taken, so each primitive is timed from its index transfer, one cycle after
+  its last vertex. This was traced by reading the RTL and the bench, not by
+  a new run. The vertex path has the 25 register stages of the
+  specification's table and the index path 13, and the bench counts input
+  and output cycles at the same clock edge. G2S's bench logs agree: the
+  arithmetic, configuration and workload cases time every primitive at
+  24 cycles (mean 24.00), and `clip_strip`, whose indices come late, at 13.
+  Only `reset_post` sends an index early, and its latency is not timed. A
+  timed pass with indices ahead of their vertices would measure the 25
+  cycles, and none exists yet.
 - Release 1.1 keeps release 1.0's outline, which its netlist fills to 44.67%
   at floorplan, below the 46% that sized the outline at RTL freeze.
 - The three register-file wrappers repeat the same two port gates; they stay
   one wrapper a macro, as the RTL's wrapper rule has it.
 - Routing only a round's changed nets over the routed level (best: R6, 2
   violations left; DRT-0218 in the held-net tries, cause not found).
-- `[frozen]` excepts `u_regs/*` and `u_cfg_cdc/*` whole, though the round
-  replaces only 3 and 4 of their start cells and removes none in
-  `u_cfg_cdc` (E10's round: lane 0 and lane 1 `u_smallprim` 392 removed and
-  911 kept each, `u_regs` 523 removed, 3 replaced, 1,010 kept, `u_cfg_cdc` 4
-  replaced, 2,188 kept; every other cell, 108,485, kept): the sign-off's
-  clock tree item also counts each added flop against `[frozen]`, and the
-  101 new flops of the crossing have no common name pattern to narrow to.
+- `[frozen]` excepts `u_regs/*` whole, where E13's round removed 522 start
+  cells, replaced 3 and kept 1,011. `u_cfg_cdc/*` was dropped after E13S,
+  whose frozen group found it matching no change.
 - The rebuild and CI times above are not met on this machine.
-- `make eco-vt` has not run: no sign-off run of the late change found a
-  setup, hold, slew or load miss.
+- `make eco-vt` has run once, after E13S. Its slew pass found no free
+  driver (every one is a start cell outside the changed units), it swapped
+  two new buffers on setup paths, and then it stopped on a name lookup: the
+  database has brackets escaped and the timer does not, so `findInst` gave
+  NULL. It now takes database objects from the timer's (`sta::sta_to_db_inst`,
+  `sta::sta_to_db_net`) and has not run again. `make signoff-eco` no longer
+  runs the sign-off again after swaps that failed. It had done so after E13S,
+  which emptied E13S's folder, so E13S's figures here come from its console
+  output and the rows it recorded.
 - The placed IR estimate reads over 3% even with three-cut stacks (VDD
   3.78%, VSS 3.59% at SS on F3's placement, default activity), though
   sign-off measures 1.48% and 2.22% on the routed level.
