@@ -153,5 +153,7 @@ recorded. The target now runs the second sign-off only after swaps that ran,
 and ``make signoff-frozen`` runs ``repair-signoff`` only after a repair round
 that ran.
 
-The own checks of the late change, its views and the layout picture of E13
-did not run.
+The own checks of the late change and its views did not run. The layout
+picture of E13 is runs/vpc_e13_final.png (``make image-final
+IMAGE_VARIANT=lanes2_eco``), with the new cells in the lanes' regions and
+beside the register block as in E10.

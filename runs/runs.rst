@@ -790,3 +790,13 @@ were made between commits; their RTL is described in the record.
      - n/a
      - n/a
      - r22_late_change_on_g2.rst
+   * - CI13
+     - 29779c5
+     - ``.ci/run`` on a clean clone with an empty HOME, beside nothing else but the picture of E13: 13 passed, 0 failed in 24 min 55 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -95,7 +95,8 @@ found `u_cfg_cdc/*` excepted but unchanged, because the round now keeps
 every start cell of the crossing. The exception is dropped, and a run of the
 frozen group alone on E13 (E13F) passes. The Vt round that followed E13S
 stopped on a name lookup and has been mended, but it has not run again, and
-the views and release runs have not run.
+the views and release runs have not run. runs/vpc_e13_final.png is E13's
+finished level (`make image-final IMAGE_VARIANT=lanes2_eco`).
 
 | Target (frozen level) | Required | G1S (ceb3cfd) | G2S (5c022cd) |
 |---|---|---|---|
@@ -119,8 +120,9 @@ the views and release runs have not run.
 | Start cells outside the changed units | unchanged | unchanged | unchanged (frozen fails only on the unneeded `u_cfg_cdc/*`; E13F passes without it) |
 | Detailed route | clean | 0 after 8 passes, 1 h 31 min at 12 threads | 0 after 9 passes, 1 h 41 min at 12 threads, 45.5 GB |
 
-`.ci/run` on a clean clone of 7d283ab with an empty HOME (run CI12) gave 13
-passed, 0 failed in 25 min 48 s.
+`.ci/run` on a clean clone of 29779c5 with an empty HOME (run CI13) gave 13
+passed, 0 failed in 24 min 55 s. The commit after it adds only the picture
+of E13 and records.
 
 Release 1.0 stays buildable from its commit: `git checkout 91684bb` and
 `make signoff NUM_CORES=8` in a clean checkout rebuild both of its levels,
